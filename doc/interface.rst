@@ -249,8 +249,9 @@ the channel controller) together. The clock runs during reset.
 - ``rst_n`` passes a two-flop synchronizer and a two-stage reset tree, so the
   block enters and leaves reset four edges after the pin changes, with one
   cycle of uncertainty from the synchronizer.
-- From the fourth edge after ``rst_n`` falls until the end of reset every
-  valid and credit output is low.
+- Every valid and credit output is low from the fifth edge after ``rst_n``
+  falls until the end of reset, because the outputs are registered behind
+  the reset tree.
 - Every link partner must be out of reset by the eighth rising edge at which
   ``rst_n`` is high.
 - ``reqP_credit`` is high for six consecutive cycles starting after the 16th

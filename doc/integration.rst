@@ -1,0 +1,86 @@
+Kigoma-MSW integration notes
+============================
+
+These notes are for the chip team that places 48 copies of Kigoma-MSW, six per
+HBM3E stack, between the NoC routers and the channel controllers. The pin
+behaviour is in the interface specification. What follows is what the chip
+must provide and what it can rely on.
+
+Clock and reset
+---------------
+
+- ``clk`` is the core clock, 1111 ps, from the root that the NoC and HBM
+  controller neighbours share. The block's tree keeps insertion at most 350
+  ps and skew within 80 ps, so the chip balances to a block latency that the
+  timing views give.
+- ``rst_n`` is asynchronous at the pin and is synchronized inside. It must
+  reset the block together with its NoC link ends and its channel
+  controller, stay low for at least 256 cycles with the clock running, and
+  every link partner must be out of reset by the eighth rising edge after
+  ``rst_n`` rises. The first ingress credits leave after edge 16.
+- ``scan_en`` and ``test_mode`` are 0 in functional operation. The scan shift
+  clock is 10 ns.
+
+Link partners
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - partner
+     - rule
+   * - NoC sender, each port
+     - starts with zero credits; sends only with a credit
+   * - NoC receiver, each port
+     - has a 4-entry response buffer and returns one ``rspP_credit`` pulse
+       per freed entry
+   * - channel controller, each channel
+     - accepts one command per cycle with no ready signal; starts with 8
+       completion credits; returns one completion per read and write, in any
+       order; holds completions while it has no credit
+   * - configuration
+     - packets go to port 0 only; those on other ports are dropped and
+       counted
+
+The controller executes each command within the busy times that the block
+was given (``t_hit``, ``t_miss``, ``t_rfc``). Those values must cover write
+recovery and precharge ahead of a row change or a refresh.
+
+I/O budgets
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - input delay
+     - output delay
+   * - ``req*``, ``rsp*``
+     - north
+     - 500 ps
+     - 555 ps
+   * - ``ch*``
+     - south
+     - 445 ps
+     - 390 ps
+   * - ``clk``
+     - south, middle
+     -
+     -
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west
+     - asynchronous or scan
+     -
+
+Every input goes to a register at the pin and every output leaves from one,
+so the budgets hold for any partner that keeps to them.
+
+Power
+-----
+
+The block is fed from the chip's bumps over it. We assume each rail's bumps
+on a 40 um pitch with VDD offset from VSS by 20 um in both axes, and 16 um
+pads over the M9 straps. The block's static drop is held to 3% of the supply
+under that assumption, and the chip's own share of the drop comes on top.
+The M8 and M9 mesh carries power only and can be joined by the chip's grid.

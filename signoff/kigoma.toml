@@ -1,0 +1,54 @@
+include = "signoff/kigoma.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/kigoma/1_synth.v"
+odb = "build/kigoma/6_final.odb"
+gds = "build/kigoma/kigoma.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/clocks.sdc", "constraints/io.sdc", "constraints/scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clocks.sdc", "constraints/io.sdc", "constraints/scan.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched by location after it"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin into the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that the tester controls reset during shift"
+
+# POWER
+[power]
+workload = "test=workload"
