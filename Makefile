@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-WINDOW_DEPTH ?= 16
+WINDOW_DEPTH ?= 20
 NUM_THREADS ?= 8
 export WINDOW_DEPTH NUM_THREADS
 

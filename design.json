@@ -19,21 +19,39 @@
     "rtl/kigoma.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "kigoma_tb",
-    "files": ["tb/kigoma_tb.sv"],
+    "files": [
+      "tb/kigoma_bench_pkg.sv",
+      "tb/noc_sender.sv",
+      "tb/noc_receiver.sv",
+      "tb/channel_controller.sv",
+      "tb/kigoma_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=random +seed=1",
+      "+test=random",
       "+test=config",
-      "+test=reset +seed=2",
+      "+test=reset",
       "+test=credits",
       "+test=queue",
       "+test=bank",
@@ -43,9 +61,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/kigoma_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/clocks.sdc", "constraints/io.sdc", "constraints/scan.sdc"]},
-  "goal": {"figure": "bench_issue_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/clocks.sdc",
+      "constraints/io.sdc",
+      "constraints/scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -2,7 +2,7 @@
 module kigoma
   import kigoma_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 20
 ) (
     input  logic        clk,
     input  logic        rst_n,

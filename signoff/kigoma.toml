@@ -16,6 +16,30 @@ sdc = ["constraints/clocks.sdc", "constraints/io.sdc", "constraints/scan.sdc"]
 name = "shift"
 sdc = ["constraints/clocks.sdc", "constraints/io.sdc", "constraints/scan.sdc"]
 
+# PORTS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "req*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "rsp*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "ch*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.390]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,292 @@
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+# A bus port bit is named port[index] in odb, or port\[index\] when the
+# netlist wrote it as an escaped scalar.
+proc find_port {block port index} {
+  foreach name [list "$port\[$index\]" "$port\\\[$index\\\]"] {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      return $bterm
+    }
+  }
+  error "port $port\[$index\] is missing"
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Returns the scan flops whose SI the net reaches, directly or through
+# buffers that repair has put in, and whether it reaches the port stop.
+proc scan_loads {net stop} {
+  set flops {}
+  set reached 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[lsearch -exact [$net getBTerms] $stop] >= 0} {
+      set reached 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $flops $reached]
+}
+
+# Walks chain index from its scan_in port through SI and QN to its scan_out
+# port, and returns the flops in shift order.
+proc trace_scan_chain {block index} {
+  set start [find_port $block scan_in $index]
+  set stop [find_port $block scan_out $index]
+  set chain {}
+  set net [$start getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      error "chain $index is open after [llength $chain] flops"
+    }
+    lassign [scan_loads $net $stop] flops reached
+    if {$reached && [llength $flops] == 0} {
+      return $chain
+    }
+    if {$reached || [llength $flops] != 1} {
+      error "chain $index reaches [llength $flops] scan inputs and $reached ports after [llength $chain] flops"
+    }
+    set flop [lindex $flops 0]
+    lappend chain $flop
+    if {[llength $chain] > 100000} {
+      error "chain $index loops"
+    }
+    set net [[$flop findITerm QN] getNet]
+  }
+}
+
+# Every scan flop must sit on exactly one chain, and no chain may begin or
+# end on the first synchronizer stage.
+proc check_scan_chains {block chains sync_first} {
+  set seen {}
+  set total 0
+  for {set index 0} {$index < $chains} {incr index} {
+    set flops [trace_scan_chain $block $index]
+    if {[llength $flops] == 0} {
+      error "chain $index holds no flop"
+    }
+    foreach end [list [lindex $flops 0] [lindex $flops end]] {
+      if {[plain_name $end] eq $sync_first} {
+        error "chain $index ends on $sync_first"
+      }
+    }
+    foreach flop $flops {
+      if {[dict exists $seen $flop]} {
+        error "[plain_name $flop] sits on two chains"
+      }
+      dict set seen $flop $index
+    }
+    incr total [llength $flops]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen $inst]} {
+      error "[plain_name $inst] is on no chain"
+    }
+  }
+  return $total
+}
+
+# Takes away a net that drives nothing, with the cells that only drove it.
+proc remove_dead_net {block net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $block $input
+    }
+  }
+}
+
+# The stage scripts source this file at top level, so the stitch runs in a
+# procedure that keeps its variables out of theirs.
+proc stitch_scan_chains {chain_count report_path} {
+  set block [ord::get_db_block]
+  set sync_first_stage u_reset_sync.sync1_reg
+  set sync_second_stage u_reset_sync.sync2_reg
+
+  # PORTS
+  # Each chain runs from its scan_in pin on the west edge eastwards and back
+  # to its scan_out pin, so chains are ranked by the height of their pins.
+  set chain_heights {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set heights {}
+    foreach port {scan_in scan_out} {
+      set bterm [find_port $block $port $index]
+      lappend heights [lindex [box_centre [$bterm getBBox]] 1]
+    }
+    lappend chain_heights [list $index {*}$heights]
+  }
+  set chain_order [lsort -integer -index 1 [lsort -integer -index 0 $chain_heights]]
+
+  # FLOPS
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      error "[plain_name $inst] is not placed, so the chains can't follow placement"
+    }
+    lappend flops [list $inst {*}[box_centre [$inst getBBox]]]
+  }
+  set flop_count [llength $flops]
+  if {$flop_count < $chain_count} {
+    error "only $flop_count scan flops for $chain_count chains"
+  }
+
+  # ORDER
+  # The flops are cut into horizontal bands of equal count, one for each chain.
+  # Within its band a chain runs east along the lower half and returns west
+  # along the upper half, or the other way round when its scan_in pin is the
+  # higher one.
+  set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+  set band_size [expr {$flop_count / $chain_count}]
+  set band_extra [expr {$flop_count % $chain_count}]
+  set first 0
+  set chains {}
+  for {set band 0} {$band < $chain_count} {incr band} {
+    set size [expr {$band_size + ($band < $band_extra ? 1 : 0)}]
+    set members [lrange $flops $first [expr {$first + $size - 1}]]
+    incr first $size
+
+    set half [expr {$size / 2}]
+    set lower [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+    lassign [lindex $chain_order $band] index in_height out_height
+    if {$in_height > $out_height} {
+      set lower [lsort -integer -index 1 [lrange $members $half end]]
+      set upper [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    }
+    dict set chains $index [lmap flop [concat $lower $upper] {lindex $flop 0}]
+  }
+
+  # RESET SYNCHRONIZER
+  # The first stage must not start or end a chain, and it is followed by the
+  # second stage, so that it feeds nothing but that flop. The pair keeps the
+  # first stage's place, moved one step in from either end.
+  set first_stage [$block findInst $sync_first_stage]
+  set second_stage [$block findInst $sync_second_stage]
+  if {$first_stage eq "NULL" || $second_stage eq "NULL"} {
+    error "synchronizer flops $sync_first_stage and $sync_second_stage are not both in the design"
+  }
+  set home_chain ""
+  set home_place 0
+  dict for {index members} $chains {
+    set place [lsearch -exact $members $first_stage]
+    if {$place >= 0} {
+      set home_chain $index
+      set home_place $place
+    }
+    set members [lsearch -all -inline -not -exact $members $first_stage]
+    dict set chains $index [lsearch -all -inline -not -exact $members $second_stage]
+  }
+  set members [dict get $chains $home_chain]
+  set home_place [expr {max(1, min($home_place, [llength $members] - 1))}]
+  dict set chains $home_chain [linsert $members $home_place $first_stage $second_stage]
+
+  # The last flop of a chain must not also drive an output port, so that the
+  # scan_out port gets a net of its own load.
+  dict for {index members} $chains {
+    for {set place [expr {[llength $members] - 1}]} {$place > 0} {incr place -1} {
+      set inst [lindex $members $place]
+      set net [[$inst findITerm QN] getNet]
+      if {$inst ne $first_stage && $inst ne $second_stage && ($net eq "NULL" || [llength [$net getBTerms]] == 0)} {
+        break
+      }
+    }
+    if {$place == 0} {
+      error "chain $index has no flop that can drive scan_out"
+    }
+    set inst [lindex $members $place]
+    dict set chains $index [concat [lreplace $members $place $place] [list $inst]]
+  }
+
+  # STITCH
+  # SDFHx1 has QN only, so every flop inverts the data that it shifts.
+  dict for {index members} $chains {
+    set net [[find_port $block scan_in $index] getNet]
+    if {$net eq "NULL"} {
+      error "port scan_in\[$index\] has no net"
+    }
+    foreach inst $members {
+      set input [$inst findITerm SI]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[plain_name $inst]_scan"]
+        $output connect $net
+      }
+    }
+    set port [find_port $block scan_out $index]
+    set tie [$port getNet]
+    $port disconnect
+    $port connect $net
+    if {$tie ne "NULL"} {
+      remove_dead_net $block $tie
+    }
+  }
+
+  # REPORT
+  set stitched [check_scan_chains $block $chain_count $sync_first_stage]
+  if {$stitched != $flop_count} {
+    error "stitched $stitched of $flop_count scan flops"
+  }
+  file mkdir [file dirname $report_path]
+  set report [open $report_path w]
+  puts $report "# chain position instance, from scan_in to scan_out; each flop inverts"
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set position 0
+    foreach inst [trace_scan_chain $block $index] {
+      puts $report "$index $position [plain_name $inst]"
+      incr position
+    }
+  }
+  close $report
+  set lengths [lmap index [lsort -integer [dict keys $chains]] {llength [dict get $chains $index]}]
+  puts "scan stitch: $flop_count flops on $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+
+if {![info exists scan_chain_report]} {
+  set scan_chain_report build/kigoma/reports/scan_chains.txt
+}
+stitch_scan_chains 16 $scan_chain_report
