@@ -12,6 +12,7 @@ all: place
 
 include flow/flow.mk
 include formal/model.mk
+include eco/eco.mk
 
 # TEST CASES
 cases:

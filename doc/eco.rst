@@ -1,0 +1,353 @@
+Refresh postponement change
+===========================
+
+The refresh postponement change lets each channel scheduler hold back a due
+per-bank refresh while its window still has commands for that bank, so that
+a busy bank keeps its open row for longer. The owed count of the refresh
+timer serves as the deferral count, and no counter is added. Once the count
+reaches the threshold in ``REFRESH_POSTPONE``, the due bank is held exactly as
+in the base and its refresh issues as soon as the bank is free. Every timer
+expiry still produces one refresh, in bank order, so postponement only
+delays refreshes. The threshold resets to 0, which gives the base behaviour
+cycle for cycle, so the changed block also serves where postponement is not
+wanted.
+
+The change is applied to the routed base database as an ECO. The clock tree
+is frozen, at most 400 cells may be added or moved, and new flops join
+existing clock leaves and scan chains.
+
+Register
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x05
+     - ``REFRESH_POSTPONE``
+     - 2:0 ``threshold``
+     - 0
+     - owed count at which the due bank is held, where 0 and 1 turn
+       postponement off
+
+Bits 31:3 read as zero and writes to them are ignored. The register is
+written and read by configuration packet like the others in the interface
+specification, section Registers.
+
+Behaviour
+---------
+
+The timer, the owed count of up to 7 and the bank order are those of the
+base. The due bank is the next bank in turn, and a refresh is owed from the
+expiry that creates it until it issues. In every cycle n the scheduler
+decides from registered state whether the refresh owed in cycle n+1 is
+postponed.
+
+- The refresh is postponed in cycle n+1 when the owed count of cycle n+1 is
+  below the threshold and, in cycle n, the window has a valid entry for the
+  due bank or a refresh issues.
+- A postponed refresh leaves its bank in the ready term like any other bank,
+  so the bank's commands go on issuing in age order.
+- A refresh that is not postponed holds its bank in cycle n+1. It issues in
+  the first held cycle in which the bank's busy time has ended, and no
+  command issues on the channel in that cycle, as in the base.
+- The refresh issued in cycle n+1 is at ``chC_cmd`` in cycle n+2.
+
+The count can only fall when a refresh issues. Once it reaches the threshold
+the hold therefore lasts until the refresh. Below the threshold the hold
+comes from an empty bank, and a command that enters the window for that bank
+releases it again from the next cycle.
+
+In the cycle in which a refresh issues, the window is searched for the bank
+that is being refreshed, not for the next one, because the search uses the
+registered due bank. The next refresh is therefore postponed for one cycle
+whenever the count allows it, and two refreshes issue in consecutive cycles
+only when the count is at or above the threshold. We accept that cycle,
+because a search for the next bank as well would double the search logic.
+
+An example with threshold 4 and every bank busy with row misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - owed
+     - due bank
+   * - expiry 1
+     - 1
+     - postponed, takes commands
+   * - expiries 2 and 3
+     - 2, 3
+     - postponed, takes commands
+   * - expiry 4
+     - 4
+     - held from the next cycle, refreshed once its busy time has ended
+   * - that refresh
+     - 3
+     - next bank postponed while it has window entries
+
+Over a long run the channel then issues one refresh per expiry, each about
+three intervals late.
+
+Special cases
+-------------
+
+- Thresholds 0 and 1 give the base behaviour. The owed count is at least 1
+  whenever a refresh is owed, so nothing is postponed.
+- A threshold write takes effect only once every earlier command has been
+  answered, so the window is empty at the change. Lowering the threshold
+  below the owed count holds the due banks in turn, and the owed refreshes
+  issue as their banks become free.
+- At threshold 7 the due bank is held when 7 refreshes are owed. An expiry
+  that comes before the held refresh issues finds 7 owed and is lost, as in
+  the base. The held bank is free once the busy time of its last command
+  has ended, so a loss needs ``t_refi`` below the longer of ``t_hit`` and
+  ``t_miss``. Thresholds up to 6 lose an expiry only where the base does.
+- With ``REFRESH_INTERVAL`` at 0 the count no longer rises. An owed refresh
+  below the threshold then waits until its bank has no window entry.
+- Reset clears the threshold with the other registers.
+
+Seen at the pins
+----------------
+
+The testbench can check these rules at the channel pins. With a threshold T
+of 2 or more:
+
+- Refreshes go to banks 0 to 15 in turn, never before the expiry that owes
+  them.
+- The refresh owed by expiry k issues at the latest once expiry k+T-1 has
+  held its bank and the bank's busy time has ended. That is at most T-1
+  intervals of postponement.
+- A command can go to the due bank between its expiry and its refresh only
+  while fewer than T refreshes are owed.
+- Two refreshes of one channel are in consecutive cycles only when T or
+  more are still owed after the first.
+- With the window empty no refresh is postponed. At a quiet point at most
+  the latest expiry is still owed, and over a run the refresh count matches
+  the expiry count.
+- A read of ``REFRESH_POSTPONE`` returns the threshold in bits 2:0.
+
+RTL patch
+---------
+
+The patch changes four files and keeps every port of ``kigoma``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``config_registers``
+     - 3-bit ``postpone_threshold`` register at 0x05, reset 0, read back and
+       driven on ``refresh_postpone``
+   * - ``refresh_timer``
+     - owed next state as a signal, the ``postpone`` term, ``hold_next``
+       gated by it, and ``due_select``, the one-hot due bank without the
+       issue gate
+   * - ``window``
+     - one due bank match per entry, shared by the hit clearing at a refresh
+       and by ``due_occupied``, the OR over valid entries
+   * - ``channel_scheduler``
+     - wiring, with the threshold taken from ``refresh_postpone[2:0]``
+
+The decision runs from flops through the entry match, ``due_occupied`` and
+``postpone`` into ``hold_next``, and from there into ``bank_ready`` and
+``refresh_issue``. It does not pass through the select and issue loop. We
+ran static timing on the trial netlist at SS with LVT cells, ideal clock and
+no wires. The new path from ``due_bank`` to ``bank_ready`` arrives at 706 ps,
+the threshold register reaches ``bank_ready`` at 457 ps, and the loop ends
+at 817 ps against 805 ps in the base netlist.
+
+Cell budget
+-----------
+
+The trial synthesis (``make eco-trial``) runs the project synthesis on a
+patched copy of the RTL at ``WINDOW_DEPTH`` 20 and compares it with the base
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - base cells
+     - patched cells
+     - added
+   * - window
+     - 18998
+     - 19251
+     - 253
+   * - bank_state
+     - 7804
+     - 8062
+     - 258
+   * - channel_scheduler
+     - 3704
+     - 3927
+     - 223
+   * - refresh_timer
+     - 466
+     - 488
+     - 22
+   * - config_registers
+     - 429
+     - 426
+     - -3
+   * - units without new logic
+     - 43316
+     - 43427
+     - 111
+   * - total
+     - 74717
+     - 75581
+     - 864
+
+The 864 cells are 3 flops and 861 logic cells. Most of that is abc mapping
+the existing logic differently, not added function. Resynthesizing the base
+reproduces its count exactly, but two logically equal rewrites move the
+count a long way:
+
+- The owed counter rewritten as in the patch, with no other change, moves
+  single units by -302 to +159 cells and the total by +24.
+- The patched scheduler with the threshold tied to 0, which is the base
+  function, synthesizes alone to 9115 cells against 8700 for the base
+  scheduler.
+
+An ECO on the routed database keeps the existing cells and adds only the
+difference. We synthesized that difference on its own with the same
+settings, taking the base nets as inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change logic
+     - cells
+   * - per scheduler, reusing the entry match and the owed next state
+     - 72
+   * - per scheduler, with the owed next state rebuilt
+     - 86
+   * - per scheduler, with the entry match rebuilt
+     - 261
+   * - per scheduler, on a base that already has the ungated entry match
+     - 20
+   * - configuration registers (unit resynthesis, without its 3 flops)
+     - 20
+
+Reusing the entry match means moving the 16 select inputs of the base's
+per-entry refresh match from ``refresh_bank`` to ``due_select``. The count
+for the change is then 4 x 72 = 288 scheduler cells, 20 configuration cells,
+3 flops and at most 6 hold buffers, about 317 in all. With the owed next
+state rebuilt it is about 373. A rebuilt entry match would need more than
+1000 cells, so the ECO depends on that reuse.
+
+The 3 new flops are the threshold. They join the clock leaf and scan chain
+of the other configuration registers, which have a synchronous reset and no
+clock gate. Their data comes from the configuration write data register
+through a few gates, a short path, so we allow two hold buffers each.
+
+We recommend that the base takes the ``window`` and ``refresh_timer`` part of
+the patch before freeze, with ``postpone`` tied to 0. That part is the same
+function as the base (the equivalence check below proves the patched
+scheduler equal to the base at threshold 0), and it leaves the ungated entry
+match in the routed database, which brings the scheduler logic down to about
+20 cells each.
+
+Spare gates
+-----------
+
+The base carries one spare cluster next to each scheduler, placed between
+the window entries and the refresh timer, and a small one next to the
+configuration registers. The clusters hold no flops. The mix follows the
+change logic above with about 20% margin. Spare inputs are tied low and
+outputs left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per scheduler
+     - at the configuration registers
+   * - ``AND2x2``
+     - 24
+     - 2
+   * - ``AND4x1``
+     - 14
+     -
+   * - ``INVx1``
+     - 16
+     - 4
+   * - ``BUFx2``
+     - 8
+     -
+   * - ``OR4x1``
+     - 8
+     -
+   * - ``OR3x1``
+     - 4
+     -
+   * - ``AO22x1``
+     - 8
+     - 4
+   * - ``AO222x2``
+     - 4
+     -
+   * - ``AO21x1``
+     - 4
+     - 2
+   * - ``OA21x2``
+     - 4
+     - 2
+   * - ``NAND2x1``
+     - 4
+     - 2
+   * - ``NOR2x1``
+     - 4
+     - 2
+   * - ``XOR2x2``
+     - 2
+     -
+   * - total
+     - 104
+     - 18
+
+That is 434 spare cells and about 40 um2 of cell area. With the spares in
+place the ECO adds only the 3 flops and their hold buffers.
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - Verilator lint and Yosys elaboration of the patched RTL
+     - clean, no warning beyond those of the base
+   * - project testbench, its 10 runs
+     - the 9 that leave the threshold at 0 pass, with channel commands,
+       ingress flits and summaries identical to the base cycle for cycle
+   * - test=config
+     - fails on the read of 0x05, which now returns the written 7, and with
+       the write's bits 2:0 cleared passes identical to the base
+   * - equivalence of the scheduler with the base at threshold 0
+     - proven by induction, while at threshold 2 the same check leaves 48
+       points unproven
+   * - scheduler against a cycle model of these rules
+     - 96 random runs at thresholds 0 to 7 pass, and the base RTL and four
+       altered versions of the change fail
+   * - testbench with its postponement change, 11 runs
+     - all pass, and the new run fails on the base RTL and on versions that
+       never postpone or postpone without limit
+
+The testbench change adds ``test=postpone``, which programs thresholds 4, 7
+and 0 under row-miss traffic on every bank, counts postponed refreshes per
+channel and times the hold from the expiry that brings the count to the
+threshold. It also makes 0x05 writable in the reference model, which
+changes the expected read of ``test=config``.
+
+Not yet checked are timing with wires and hold timing, the mapping of the
+change onto the routed netlist, the scan stitching of the new flops, and
+the protocol model of the scheduler pipeline, which has no postponement.
