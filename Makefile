@@ -13,6 +13,7 @@ all: place
 include flow/flow.mk
 include formal/model.mk
 include eco/eco.mk
+include flow/checks.mk
 
 # TEST CASES
 cases:
