@@ -9,7 +9,7 @@
      /* verilator lint_on UNUSEDSIGNAL */
      output logic             cmd_valid,
      output logic             cmd_refresh,
-@@ -30,6 +30,9 @@
+@@ -30,9 +30,11 @@
    logic [BANKS-1:0] row_open;
    logic [BANKS-1:0][13:0] open_row;
    logic [BANKS-1:0] refresh_bank;
@@ -18,25 +18,20 @@
 +  logic due_occupied;
    logic [BANKS-1:0] issued_bank;
    logic issued_hit;
+-  logic refresh_issue;
    logic [13:0] issued_row;
-@@ -48,6 +51,9 @@
+   logic [31:0] issued_command;
+ 
+@@ -50,6 +52,8 @@
      .row_open(row_open),
      .open_row(open_row),
      .refresh_bank(refresh_bank),
 +    .due_select(due_select),
-+    .refresh_issue(refresh_issue),
 +    .due_occupied(due_occupied),
      .ready(ready),
      .grant(grant),
      .issued_bank(issued_bank),
-@@ -93,14 +99,16 @@
- 
-   // REFRESH
-   logic [3:0] due_bank;
--  logic refresh_issue;
- 
-   refresh_timer u_refresh_timer (
-     .clk(clk),
+@@ -99,7 +103,10 @@
      .reset(reset),
      .t_refi(t_refi),
      .free_next(free_next),
@@ -45,8 +40,8 @@
      .due_bank(due_bank),
 +    .due_select(due_select),
      .refresh_issue(refresh_issue),
-     .refresh_issue_next(refresh_issue_next),
      .refresh_bank(refresh_bank),
+     .hold_next(hold_next)
 --- a/rtl/config_registers.sv
 +++ b/rtl/config_registers.sv
 @@ -27,6 +27,7 @@
@@ -102,9 +97,9 @@
      output logic [3:0]       due_bank,
 +    output logic [BANKS-1:0] due_select,
      output logic             refresh_issue,
-     output logic             refresh_issue_next,
      output logic [BANKS-1:0] refresh_bank,
-@@ -33,6 +36,7 @@
+     output logic [BANKS-1:0] hold_next
+@@ -32,6 +35,7 @@
  
    // OWED REFRESHES
    logic [2:0] owed;
@@ -158,17 +153,16 @@
      if (reset) begin
 --- a/rtl/window.sv
 +++ b/rtl/window.sv
-@@ -14,6 +14,9 @@
+@@ -15,6 +15,8 @@
      input  logic [BANKS-1:0]              row_open,
      input  logic [BANKS-1:0][13:0]        open_row,
      input  logic [BANKS-1:0]              refresh_bank,
 +    input  logic [BANKS-1:0]              due_select,
-+    input  logic                          refresh_issue,
 +    output logic                          due_occupied,
      output logic [WINDOW_DEPTH-1:0]       ready,
      input  logic [WINDOW_DEPTH-1:0]       grant,
      output logic [BANKS-1:0]              issued_bank,
-@@ -120,15 +123,20 @@
+@@ -127,15 +129,20 @@
    // ENTRY UPDATE
    logic [WINDOW_DEPTH-1:0] loading;
    logic [WINDOW_DEPTH-1:0] bank_issued;

@@ -12,7 +12,6 @@ module bank_state
     input  logic [13:0]            issued_row,
     input  logic [BANKS-1:0]       refresh_bank,
     input  logic [BANKS-1:0]       hold_next,
-    input  logic                   refresh_issue_next,
     output logic [BANKS-1:0]       free_next,
     output logic [BANKS-1:0]       bank_ready,
     output logic [BANKS-1:0]       row_open,
@@ -56,7 +55,7 @@ module bank_state
       row_open <= '0;
     end else begin
       busy <= busy_next;
-      bank_ready <= free_next & ~hold_next & ~{BANKS{refresh_issue_next}};
+      bank_ready <= free_next & ~hold_next;
       row_open <= issued_bank | (row_open & ~refresh_bank);
     end
   end

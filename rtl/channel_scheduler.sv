@@ -32,6 +32,7 @@ module channel_scheduler
   logic [BANKS-1:0] refresh_bank;
   logic [BANKS-1:0] issued_bank;
   logic issued_hit;
+  logic refresh_issue;
   logic [13:0] issued_row;
   logic [31:0] issued_command;
 
@@ -45,6 +46,7 @@ module channel_scheduler
     .load_first(load_first),
     .load_second(load_second),
     .bank_ready(bank_ready),
+    .refresh_issue(refresh_issue),
     .row_open(row_open),
     .open_row(open_row),
     .refresh_bank(refresh_bank),
@@ -71,7 +73,6 @@ module channel_scheduler
   // BANKS
   logic [BANKS-1:0] free_next;
   logic [BANKS-1:0] hold_next;
-  logic refresh_issue_next;
 
   bank_state u_bank_state (
     .clk(clk),
@@ -84,7 +85,6 @@ module channel_scheduler
     .issued_row(issued_row),
     .refresh_bank(refresh_bank),
     .hold_next(hold_next),
-    .refresh_issue_next(refresh_issue_next),
     .free_next(free_next),
     .bank_ready(bank_ready),
     .row_open(row_open),
@@ -93,7 +93,6 @@ module channel_scheduler
 
   // REFRESH
   logic [3:0] due_bank;
-  logic refresh_issue;
 
   refresh_timer u_refresh_timer (
     .clk(clk),
@@ -102,7 +101,6 @@ module channel_scheduler
     .free_next(free_next),
     .due_bank(due_bank),
     .refresh_issue(refresh_issue),
-    .refresh_issue_next(refresh_issue_next),
     .refresh_bank(refresh_bank),
     .hold_next(hold_next)
   );

@@ -8,7 +8,6 @@ module refresh_timer
     input  logic [BANKS-1:0] free_next,
     output logic [3:0]       due_bank,
     output logic             refresh_issue,
-    output logic             refresh_issue_next,
     output logic [BANKS-1:0] refresh_bank,
     output logic [BANKS-1:0] hold_next
 );
@@ -36,6 +35,7 @@ module refresh_timer
   logic due;
   logic due_next;
   logic [3:0] due_bank_next;
+  logic refresh_issue_next;
 
   assign due_next = expire | (due & ~(refresh_issue & owed == 3'd1));
   assign due_bank_next = due_bank + 4'(refresh_issue);

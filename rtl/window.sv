@@ -11,6 +11,7 @@ module window
     output logic [WINDOW_DEPTH-1:0]       load_first,
     output logic [WINDOW_DEPTH-1:0]       load_second,
     input  logic [BANKS-1:0]              bank_ready,
+    input  logic                          refresh_issue,
     input  logic [BANKS-1:0]              row_open,
     input  logic [BANKS-1:0][13:0]        open_row,
     input  logic [BANKS-1:0]              refresh_bank,
@@ -82,8 +83,14 @@ module window
   end
 
   // READY AND ISSUE
+  // The refresh cycle blocks every entry here rather than in the bank_ready
+  // flops, so that the refresh decision stays off the end of the select loop.
+  logic [WINDOW_DEPTH-1:0] selectable;
+
+  assign selectable = valid & ~{WINDOW_DEPTH{refresh_issue}};
+
   for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_ready
-    assign ready[i] = valid[i] & |(bank[i] & bank_ready);
+    assign ready[i] = selectable[i] & |(bank[i] & bank_ready);
   end
 
   logic [7:0] issued_tag;
