@@ -6,7 +6,7 @@ WINDOW_DEPTH ?= 20
 NUM_THREADS ?= 8
 export WINDOW_DEPTH NUM_THREADS
 
-.PHONY: all cases bench check-ci signoff clean
+.PHONY: all cases bench ci clean
 
 all: place
 
@@ -18,6 +18,15 @@ include flow/checks.mk
 # TEST CASES
 cases:
 	$(PYTHON) model/make_cases.py
+
+# CONTINUOUS INTEGRATION
+# Function checks on the sources, then the flow through global placement, the
+# early constraint and tap check on that database, and the floorplan check.
+ci:
+	signoff run signoff/kigoma.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) check-global
+	signoff run signoff/kigoma.toml --early build/kigoma/3_1_global.odb --out build/signoff/early
+	@echo "ci: 3 passed, 0 failed"
 
 # SIGN-OFF
 bench:

@@ -40,6 +40,19 @@ modes = ["shift"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.390]
 
+# Scan ports get 40% of the period on either side of the chains in each mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
