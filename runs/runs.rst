@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run below used ``NUM_THREADS`` 8 unless noted, the SS corner for setup
+and the FF corner for hold, ideal clocks and placement parasitics (no clock
+tree yet). Overflow is the global placer's routing overflow estimate; no run
+has reached detailed routing, so there is no DRC count yet. The
+place_d20_loop run also ran global routing as a congestion estimate. Area is
+standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - depth
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - place_d16
+     - f58e154
+     - 16
+     - placement, timing repair
+     - -21.8
+     - -446
+     - -14.0
+     - 6.94 (137 tiles, 0.18%)
+     - not routed
+     - not recorded
+   * - place_d20
+     - bb55e35
+     - 20
+     - placement, timing repair
+     - -25.9
+     - -2,370
+     - -4.2
+     - not recorded
+     - not recorded
+     - 11,582 (53.2% utilization)
+   * - place_d20_loop
+     - ef3558d
+     - 20
+     - placement, timing repair, global route estimate
+     - -23.6
+     - -1,187
+     - -2.7
+     - 5.30 (149 tiles); global route 0
+     - not routed
+     - 11,555 (53.5% utilization)
+   * - global_d20
+     - 2291137
+     - 20
+     - global placement, legalized
+     - not timed
+     - not timed
+     - not timed
+     - 5.30 (149 tiles, 0.18%)
+     - not routed
+     - 51.0% utilization
+
+Records:
+
+- ``window_depth.rst``: the window depth from trial synthesis and throughput.
+- ``placement.rst``: the placed timing, the scheduler loop and the change it
+  led to.
+- ``eco_trial.rst``: the refresh-postponement trial synthesis.
+- ``place_d20_loop.txt``: report excerpts of the place_d20_loop run.
+- ``place.png``: the placed block of the place_d20_loop run.
