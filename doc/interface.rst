@@ -310,6 +310,27 @@ order, and issues at most one per cycle.
   ``REFRESH_INTERVAL`` takes effect at the next expiry of the timer, and a
   value of 0 stops the timer without cancelling owed refreshes.
 
+Sustained workload
+------------------
+
+The throughput requirement is measured on this workload, with the reset
+configuration and refresh on.
+
+- Every port sends a flit whenever it has an ingress credit, 1000 commands
+  each, reads and writes 2:1 (every third command is a write).
+- Port p keeps to banks 2p and 2p+1. Its k-th command goes to channel k mod
+  4 and to bank 2p + ((k / 4) mod 2), so it visits all four channels and both
+  its banks in turn.
+- Each port walks the 32 columns of a row before it moves to the next row,
+  and the ports start four columns apart, so that their row misses do not
+  fall in the same cycles.
+- The controller returns completions 2 to 8 cycles after each command, out
+  of order, and the NoC returns response credits 1 to 3 cycles after each
+  response.
+- The issue rate counts commands and refreshes at the four channels' pins,
+  after a warm-up of 500 cycles until the first port has sent its last
+  command, divided by the cycles counted.
+
 Requests that meet
 ------------------
 
