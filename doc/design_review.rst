@@ -45,9 +45,9 @@ their stage, and ``make model`` runs the messages and scheduler models.
        is for another bank, and both claim the one command slot, so a command
        is lost or the refresh starves.
      - moderate
-     - ``refresh_issue`` is a flop computed a cycle ahead, every
-       ``bank_ready`` is low in its cycle, and the hold comes from the due
-       flag's next value.
+     - ``refresh_issue`` is a flop computed a cycle ahead, it blocks every
+       window entry in its cycle, and the hold comes from the due flag's
+       next value.
      - test=bank, model scheduler
    * - R5. The NoC returns its initial response credits while the block is
        still in reset, so they are lost, no response leaves and every port

@@ -197,6 +197,10 @@ Each cycle does the following, in the order of the logic.
 - Flops. ``bank_ready`` is set when the next busy count is zero and the bank
   is not due next cycle. ``refresh_issue`` is set when a refresh is due next
   cycle and the due bank's next busy count is zero.
+  The model clears every ``bank_ready`` for the refresh cycle. The RTL
+  leaves ``bank_ready`` alone and masks the window's valid bits with
+  ``refresh_issue`` in that cycle instead. Both leave no entry ready in
+  exactly the same cycles, so the model covers the RTL.
 
 The model keeps its own copy of each bank's open row and remaining busy time,
 updated by the specification's rule, and checks the design state against it.

@@ -146,8 +146,11 @@ that back-to-back commands to one bank see each other.
   the same cycle. An entry that loads in that cycle compares with the bank's
   next open row, not the registered one.
 - A due refresh holds its bank from the cycle after the due flag is set. The
-  ``refresh_issue`` flop is computed a cycle ahead, and in its cycle every
-  ``bank_ready`` is low so that the refresh has the command slot to itself.
+  ``refresh_issue`` flop is computed a cycle ahead, and in its cycle it
+  blocks every window entry so that the refresh has the command slot to
+  itself. The block acts on the entries' valid bits at the start of the
+  cycle rather than on the ``bank_ready`` flops at the end of the previous
+  one, which keeps the refresh decision out of the loop.
 
 The refresh-postponement change adds one term to ``bank_ready``, so the loop
 keeps about 40 ps of setup slack at SS for it.
