@@ -1,5 +1,5 @@
 Window depth from trial synthesis and the sustained workload
-===========================================================
+============================================================
 
 The window depth is the one parameter that moves the block's size much. We
 synthesized the full RTL at each legal depth with the project's synthesis
