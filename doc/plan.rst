@@ -215,9 +215,8 @@ queue and reorder macros, to its scheduler and channel pins.
   controller, whose budgets are the tightest. ``rst_n`` and the scan pins
   are on the west edge.
 
-The core is sized for 54% utilization from the synthesized netlist. The
-derivation and the coordinates are in the floorplan stage's report and in
-the run records.
+The core is sized for 54% utilization from the synthesized netlist, as
+derived below.
 
 Clock and scan
 --------------
@@ -242,6 +241,49 @@ are reached by M5 straps across it. The block is fed at the chip's bumps over
 it: each rail's bumps on a 40 um pitch, VDD offset from VSS by 20 um in both
 axes, each bump modelled by source points along the M9 straps under its 16
 um pad. The integration notes state this bump map as an assumption.
+
+Sizes and margins
+-----------------
+
+The floorplan stage sizes the core from the synthesized netlist. At
+``WINDOW_DEPTH`` 20 (floorplan stage of commit ee9b4a0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after synthesis (74,717 cells)
+     - 10,348
+   * - scan growth, 14,259 flops from DFFHQNx1 to SDFHx1
+     - 1,040
+   * - hold buffers, 5 on each of 888 macro input pins
+     - 324
+   * - macros, 8
+     - 2,060
+   * - planned total
+     - 13,771
+
+At 54% the core needs 25,502 um2. With the 1.6:1 aspect that gives a core of
+203.3 x 125.3 um and a die of 207.6 x 129.6 um (1.602:1). Each channel slice
+is 50.8 um wide. A queue and a reorder macro take 16.7 um of it, which leaves
+a logic channel of 34 um between their pin edges, wider than the 20 um first
+planned, because the slice width follows from the core and not from the
+macros. The macro row's centre is at 91.8 um, above the die's middle,
+because the south band (schedulers and completion path, 8,014 um2) is four
+times the north band (ingress and crossbar, 2,078 um2).
+
+Timing margins at SS, from the 1111 ps period less 33 ps of uncertainty:
+
+- NoC inputs arrive at 500 ps and go straight into pin registers, which
+  leaves 578 ps for the input buffer, the wire from the north edge and setup.
+  NoC outputs leave at 555 ps before the edge, which leaves 523 ps for
+  clock-to-output and the wire. The channel ports (445 ps in, 390 ps out) are
+  easier, and the clock pin sits among them.
+- The queue macro's read data arrives 240 ps after the edge with its derate,
+  and the window's load path then has about 800 ps.
+- The scheduler loop must keep about 40 ps for the postponement term. After
+  placement at commit ef3558d it keeps 39.2 ps (run place_d20_loop).
 
 Refresh-postponement readiness
 ------------------------------
