@@ -80,7 +80,8 @@ Power
 -----
 
 The block is fed from the chip's bumps over it. We assume each rail's bumps
-on a 40 um pitch with VDD offset from VSS by 20 um in both axes, and 16 um
-pads over the M9 straps. The block's static drop is held to 3% of the supply
+on a 40 um pitch, VDD pads centred at (10 + 40i, 10 + 40j) um from the die
+origin and VSS pads 20 um further in both axes, each 16 um pad over three
+1.6 um M8 and M9 straps. The block's static drop is held to 3% of the supply
 under that assumption, and the chip's own share of the drop comes on top.
 The M8 and M9 mesh carries power only and can be joined by the chip's grid.

@@ -5,7 +5,11 @@ Every run below used ``NUM_THREADS`` 8 unless noted, the SS corner for setup
 and the FF corner for hold, ideal clocks and placement parasitics (no clock
 tree yet). Overflow is the global placer's routing overflow estimate; no run
 has reached detailed routing, so there is no DRC count yet. The
-place_d20_loop run also ran global routing as a congestion estimate. Area is
+place_d20_loop and place_d20_split runs also ran global routing as a
+congestion estimate. place_d20_split is the same RTL as place_d20_loop, run
+with 8 threads through the split global-placement stage. Its WNS is 2.4 ps
+worse and its TNS nine times worse, so timing repair does not repeat across
+thread counts, and the README quotes place_d20_loop with that caveat. Area is
 standard-cell area without macros.
 
 .. list-table::
@@ -51,6 +55,16 @@ standard-cell area without macros.
      - 5.30 (149 tiles); global route 0
      - not routed
      - 11,555 (53.5% utilization)
+   * - place_d20_split
+     - 2291137
+     - 20
+     - placement, timing repair, global route estimate
+     - -26.0
+     - -10,866
+     - -2.7
+     - global route 0
+     - not routed
+     - 11,554 (53.5% utilization)
    * - global_d20
      - 2291137
      - 20

@@ -23,7 +23,7 @@ the register-file macros rest on their typical-only models and are estimates.
 |---|---|---|---|
 | sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, ef3558d |
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
-| setup at SS, 1111 ps | slack not negative | -23.6 ps after placement (open) | place_d20_loop, ef3558d |
+| setup at SS, 1111 ps | slack not negative | -23.6 ps after placement (open); -26.0 ps in a repeat at 8 threads | place_d20_loop, ef3558d; place_d20_split, 2291137 |
 | scheduler loop slack for the ECO term | about 40 ps | +39.2 ps after placement | place_d20_loop, ef3558d |
 | hold at FF | slack not negative | -2.7 ps before hold repair (open) | place_d20_loop, ef3558d |
 | cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized, 75,588 placed with 3,338 taps | place_d20_loop, ef3558d |
