@@ -1,0 +1,97 @@
+# CHECK SELF-TEST
+PYTHON ?= python3
+SELFTEST_BUILD ?= build/selftest
+SELFTEST_INPUTS := tests/checks
+SELFTEST_EXPECT := bash $(SELFTEST_INPUTS)/expect.sh
+SELFTEST_CLOCK := $(SELFTEST_INPUTS)/clock
+
+.PHONY: check-selftest selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump
+
+check-selftest: selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump
+	@echo "check-selftest: every check failed on its bad input and passed on its good one"
+
+# THRESHOLD VOLTAGE SHARE
+SELFTEST_VT_GOOD ?= $(SELFTEST_INPUTS)/vt_share_good.v
+SELFTEST_VT_BAD ?= $(SELFTEST_INPUTS)/vt_share_bad.v
+
+selftest-vt:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/vt_good.log "SLVT share 32.0% of 25 cells" \
+	  $(PYTHON) scripts/vt_share.py $(SELFTEST_VT_GOOD)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/vt_bad.log "FAIL: SLVT share is over 32%" \
+	  $(PYTHON) scripts/vt_share.py $(SELFTEST_VT_BAD)
+
+# FOUR-STATE RESET
+SELFTEST_RESET_GOOD ?= $(SELFTEST_INPUTS)/reset_x_good.v
+SELFTEST_RESET_BAD ?= $(SELFTEST_INPUTS)/reset_x_bad.v
+
+selftest-reset-x:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/reset_good.log "reset outputs 2, unknown 0" \
+	  $(PYTHON) scripts/reset_x_sim.py $(SELFTEST_RESET_GOOD) --work $(SELFTEST_BUILD)/reset_good
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/reset_bad.log "FAIL: 1 output bits are unknown after reset" \
+	  $(PYTHON) scripts/reset_x_sim.py $(SELFTEST_RESET_BAD) --work $(SELFTEST_BUILD)/reset_bad
+
+# SCAN SHIFT
+SELFTEST_SCAN_CHAINS ?= $(SELFTEST_INPUTS)/scan_chains.txt
+SELFTEST_SCAN_GOOD ?= $(SELFTEST_INPUTS)/scan_good.v
+SELFTEST_SCAN_ENABLE_LOW ?= $(SELFTEST_INPUTS)/scan_enable_low.v
+SELFTEST_SCAN_OPEN ?= $(SELFTEST_INPUTS)/scan_open.v
+
+selftest-scan:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/scan_good.log "scan chains 16, shifted 16, failures 0" \
+	  $(PYTHON) scripts/scan_shift_sim.py $(SELFTEST_SCAN_GOOD) --chains $(SELFTEST_SCAN_CHAINS) \
+	  --work $(SELFTEST_BUILD)/scan_good
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/scan_enable_low.log "FAIL: 1 chains did not shift their patterns" \
+	  $(PYTHON) scripts/scan_shift_sim.py $(SELFTEST_SCAN_ENABLE_LOW) --chains $(SELFTEST_SCAN_CHAINS) \
+	  --work $(SELFTEST_BUILD)/scan_enable_low
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/scan_open.log "FAIL: chain 9 is open at net u_lane[9].stub" \
+	  $(PYTHON) scripts/scan_shift_sim.py $(SELFTEST_SCAN_OPEN) --chains $(SELFTEST_SCAN_CHAINS) \
+	  --work $(SELFTEST_BUILD)/scan_open
+
+# FLOORPLAN FACTS
+SELFTEST_FLOORPLAN ?= $(SELFTEST_INPUTS)/floorplan.json
+SELFTEST_PLACE_GOOD ?= $(SELFTEST_INPUTS)/place_good.json
+SELFTEST_PLACE_CLOCK_PIN ?= $(SELFTEST_INPUTS)/place_clock_pin.json
+SELFTEST_PLACE_NO_SCAN ?= $(SELFTEST_INPUTS)/place_no_scan.json
+
+selftest-floorplan:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/floorplan_good.log "127 passed, 0 failed" \
+	  $(PYTHON) scripts/check_floorplan.py $(SELFTEST_FLOORPLAN) $(SELFTEST_PLACE_GOOD)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/floorplan_clock_pin.log \
+	  "FAIL clk is south at x 90.02, not the middle of the south edge" \
+	  $(PYTHON) scripts/check_floorplan.py $(SELFTEST_FLOORPLAN) $(SELFTEST_PLACE_CLOCK_PIN)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/floorplan_no_scan.log \
+	  "FAIL missing or unreadable fact: place: scan.chains" \
+	  $(PYTHON) scripts/check_floorplan.py $(SELFTEST_FLOORPLAN) $(SELFTEST_PLACE_NO_SCAN)
+
+# CLOCK INSERTION AND SKEW
+# Each bad set swaps one table into the good set.
+SELFTEST_CLOCK_TABLES := slow:func:$(SELFTEST_CLOCK)/slow_func.txt slow:shift:$(SELFTEST_CLOCK)/slow_shift.txt \
+  fast:func:$(SELFTEST_CLOCK)/fast_func.txt fast:shift:$(SELFTEST_CLOCK)/fast_shift.txt \
+  typical:func:$(SELFTEST_CLOCK)/typical_func.txt typical:shift:$(SELFTEST_CLOCK)/typical_shift.txt
+SELFTEST_CLOCK_SKEW ?= $(SELFTEST_CLOCK)/skew_slow_func.txt
+SELFTEST_CLOCK_NO_ARRIVAL ?= $(SELFTEST_CLOCK)/no_arrival_fast_shift.txt
+
+selftest-clock:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/clock_good.log \
+	  "clock_check: PASS: insertion at most 350 ps and skew within 80 ps" \
+	  $(PYTHON) scripts/clock_check.py --tables $(SELFTEST_CLOCK_TABLES)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/clock_skew.log "clock_check: FAIL: slow func: skew 87.0 ps over 80" \
+	  $(PYTHON) scripts/clock_check.py --tables \
+	  $(filter-out slow:func:%,$(SELFTEST_CLOCK_TABLES)) slow:func:$(SELFTEST_CLOCK_SKEW)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/clock_no_arrival.log \
+	  "pin_flit[44]_reg/CLK has no clock arrival" \
+	  $(PYTHON) scripts/clock_check.py --tables \
+	  $(filter-out fast:shift:%,$(SELFTEST_CLOCK_TABLES)) fast:shift:$(SELFTEST_CLOCK_NO_ARRIVAL)
+
+# BUMP FEED POINTS
+# The good die is the placed block's, 207.576 by 129.6 um. The bad die is
+# smaller than one 16 um pad.
+SELFTEST_GOOD_DIE ?= 207.576 129.6
+SELFTEST_BAD_DIE ?= 12 12
+
+selftest-bump:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/bump_good.log "# VSS: 15 pads, 135 points" \
+	  bash -c '$(PYTHON) scripts/bump_sources.py $(SELFTEST_GOOD_DIE) $(SELFTEST_BUILD)/power_sources.toml \
+	  && cat $(SELFTEST_BUILD)/power_sources.toml'
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/bump_bad.log "um holds no pad" \
+	  $(PYTHON) scripts/bump_sources.py $(SELFTEST_BAD_DIE) $(SELFTEST_BUILD)/power_sources_bad.toml
