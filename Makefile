@@ -14,6 +14,7 @@ include flow/flow.mk
 include formal/model.mk
 include eco/eco.mk
 include flow/checks.mk
+include flow/selftest.mk
 
 # TEST CASES
 cases:

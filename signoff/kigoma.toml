@@ -1,4 +1,4 @@
-include = "signoff/kigoma.limits.toml"
+include = ["signoff/kigoma.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
