@@ -1,14 +1,12 @@
-# Kigoma-MSW build: RTL to GDS, hand-off views and sign-off
-
 SHELL := /bin/bash
 PYTHON ?= python3
 WINDOW_DEPTH ?= 20
 NUM_THREADS ?= 8
 export WINDOW_DEPTH NUM_THREADS
 
-.PHONY: all cases bench ci clean
+.PHONY: all cases bench ci signoff clean
 
-all: place
+all: gds views
 
 include flow/flow.mk
 include formal/model.mk
@@ -32,6 +30,22 @@ ci:
 # SIGN-OFF
 bench:
 	signoff run signoff/kigoma.toml --only lock,design,bench --out build/signoff/bench
+
+# FULL SIGN-OFF
+# Rebuilds to GDS and the hand-off views, runs the sign-off command and then
+# the project's own checks on the final layout, and fails at the end if any
+# of them failed.
+FINAL_CHECKS := check-floorplan check-scan check-reset-x check-vt check-clock check-selftest
+
+signoff:
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/kigoma.toml --out build/signoff/kigoma || status=1; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) $$check SCAN_DESIGN=build/kigoma/6_final.odb RESET_NETLIST=build/kigoma/6_final.v \
+	    VT_DESIGN=build/kigoma/6_final.odb CLOCK_DESIGN=build/kigoma/6_final.odb || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/kigoma build/signoff build/model

@@ -6,7 +6,9 @@ SCAN_CHAIN_REPORT ?= build/kigoma/reports/scan_chains.txt
 RESET_NETLIST ?= build/kigoma/1_synth.v
 VT_DESIGN ?= build/kigoma/3_place.odb
 
-.PHONY: check-scan check-reset-x check-vt
+CLOCK_DESIGN ?= build/kigoma/6_final.odb
+
+.PHONY: check-scan check-reset-x check-vt check-clock
 
 # SCAN SHIFT
 check-scan: $(SCAN_DESIGN) $(SCAN_CHAIN_REPORT)
@@ -20,3 +22,7 @@ check-reset-x: $(RESET_NETLIST)
 # THRESHOLD VOLTAGE SHARE
 check-vt: $(VT_DESIGN)
 	$(PYTHON) scripts/vt_share.py $(VT_DESIGN)
+
+# CLOCK INSERTION AND SKEW
+check-clock: $(CLOCK_DESIGN)
+	$(PYTHON) scripts/clock_check.py $(CLOCK_DESIGN) --work $(CHECKS_BUILD)/clock

@@ -7,29 +7,56 @@ YOSYS ?= yosys
 SDC_FILES := constraints/clocks.sdc constraints/io.sdc constraints/scan.sdc
 export SDC_FILES NUM_THREADS
 
+# From the clock tree on, the stages also read the flow's own constraints.
+TREE_SDC_FILES := $(SDC_FILES) constraints/flow.sdc
+
 # The layout picture is drawn by the GUI's renderer on Qt's offscreen platform.
 OPENROAD_RUN = set -o pipefail; mkdir -p $(LOGS); QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
-.PHONY: synth floorplan global_place place check-floorplan check-global FORCE
+.PHONY: synth floorplan global_place place cts spares global_route route final gds views check-floorplan check-global FORCE
 .DELETE_ON_ERROR:
 
 synth: $(KIGOMA_BUILD)/1_synth.v
 floorplan: $(KIGOMA_BUILD)/2_floorplan.odb
 global_place: $(KIGOMA_BUILD)/3_1_global.odb
 place: $(KIGOMA_BUILD)/3_place.odb
+cts: $(KIGOMA_BUILD)/4_cts.odb
+spares: $(KIGOMA_BUILD)/4_1_spares.odb
+global_route: $(KIGOMA_BUILD)/5_1_grt.odb
+route: $(KIGOMA_BUILD)/5_route.odb
+final: $(KIGOMA_BUILD)/6_final.odb
+gds: $(KIGOMA_BUILD)/kigoma.gds
 
 # STAGE INPUTS
 synth_SETTINGS = WINDOW_DEPTH=$(WINDOW_DEPTH)
 floorplan_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 global_place_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+cts_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+spares_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+global_route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+final_SETTINGS =
+gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 place_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+cts_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+spares_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+global_route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+final_SETTINGS =
+gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 synth_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/settings.tcl flow/synth.tcl scripts/count_cells.py
 floorplan_INPUTS = $(KIGOMA_BUILD)/1_synth.v $(KIGOMA_BUILD)/1_synth.stat flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl \
   flow/report.tcl flow/scan_swap.tcl $(SDC_FILES)
 global_place_INPUTS = $(KIGOMA_BUILD)/2_floorplan.odb flow/settings.tcl flow/global_place.tcl flow/report.tcl \
   flow/scan_stitch.tcl $(SDC_FILES)
 place_INPUTS = $(KIGOMA_BUILD)/3_1_global.odb flow/settings.tcl flow/place.tcl flow/report.tcl $(SDC_FILES)
+cts_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/clock_trim.tcl $(SDC_FILES)
+spares_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_cts.odb flow/settings.tcl flow/spares.tcl flow/report.tcl $(SDC_FILES)
+global_route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_1_spares.odb flow/settings.tcl flow/global_route.tcl flow/report.tcl $(SDC_FILES)
+route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_1_grt.odb flow/settings.tcl flow/route.tcl flow/report.tcl $(SDC_FILES)
+final_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_route.odb flow/settings.tcl flow/final.tcl flow/report.tcl $(SDC_FILES)
+gds_INPUTS = $(KIGOMA_BUILD)/6_final.def flow/flow.mk
 
 # CONTENT STAMPS
 # Each stamp holds a hash of its stage's inputs and settings and is replaced
@@ -38,6 +65,12 @@ place_INPUTS = $(KIGOMA_BUILD)/3_1_global.odb flow/settings.tcl flow/place.tcl f
 $(STAMPS)/floorplan.hash: $(KIGOMA_BUILD)/1_synth.v
 $(STAMPS)/global_place.hash: $(KIGOMA_BUILD)/2_floorplan.odb
 $(STAMPS)/place.hash: $(KIGOMA_BUILD)/3_1_global.odb
+$(STAMPS)/cts.hash: $(KIGOMA_BUILD)/3_place.odb
+$(STAMPS)/spares.hash: $(KIGOMA_BUILD)/4_cts.odb
+$(STAMPS)/global_route.hash: $(KIGOMA_BUILD)/4_1_spares.odb
+$(STAMPS)/route.hash: $(KIGOMA_BUILD)/5_1_grt.odb
+$(STAMPS)/final.hash: $(KIGOMA_BUILD)/5_route.odb
+$(STAMPS)/gds.hash: $(KIGOMA_BUILD)/6_final.def
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -57,6 +90,48 @@ $(KIGOMA_BUILD)/3_1_global.odb: $(STAMPS)/global_place.hash
 $(KIGOMA_BUILD)/3_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
+$(KIGOMA_BUILD)/4_cts.odb: $(STAMPS)/cts.hash
+	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(KIGOMA_BUILD)/4_1_spares.odb: $(STAMPS)/spares.hash
+	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/spares.tcl 2>&1 | tee $(LOGS)/4_1_spares.log
+
+$(KIGOMA_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
+	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(KIGOMA_BUILD)/5_route.odb: $(STAMPS)/route.hash
+	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# The DEF and netlist come with the final database.
+$(KIGOMA_BUILD)/6_final.def: $(KIGOMA_BUILD)/6_final.odb
+$(KIGOMA_BUILD)/6_final.odb: $(STAMPS)/final.hash
+	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# GDS
+# The DEF is streamed with the kit's cell layouts by the flow's merge script.
+# The register files have no layout in the kit and stay empty cells, which
+# GDS_ALLOW_EMPTY admits by name; nothing else may be empty. The layer
+# technology file finds its LEFs relative to the DEF's folder.
+GDS_ALLOW_EMPTY := fakeregfile_.*
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+  $(KIT_DIR)/lef/fakeregfile_64x64.lef
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+
+$(KIGOMA_BUILD)/objects/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) --reference-dir $(KIGOMA_BUILD)
+
+$(KIGOMA_BUILD)/kigoma.gds: $(STAMPS)/gds.hash $(KIGOMA_BUILD)/objects/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz \
+	  -rd design_name=kigoma -rd in_def=$(KIGOMA_BUILD)/6_final.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KIGOMA_BUILD)/objects/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
 # PLACED DESIGN CHECK
 check-floorplan: $(KIGOMA_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(KIGOMA_BUILD)/reports/floorplan/floorplan.json \
@@ -65,3 +140,26 @@ check-floorplan: $(KIGOMA_BUILD)/3_place.odb
 check-global: $(KIGOMA_BUILD)/3_1_global.odb
 	python3 scripts/check_floorplan.py $(KIGOMA_BUILD)/reports/floorplan/floorplan.json \
 	  $(KIGOMA_BUILD)/reports/global_place/global_place.json
+
+# HAND-OFF VIEWS
+# Abstract, netlist, parasitics, constraints by mode and a timing model for
+# each corner, all from the final database. Each timing model is written in
+# a session of its own corner, in the functional mode.
+VIEWS := $(KIGOMA_BUILD)/views
+VIEW_CORNERS := slow fast typical
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/views.tcl
+
+views: $(VIEWS)/kigoma.lef $(VIEWS)/kigoma_func.sdc $(VIEWS)/kigoma_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kigoma_$(corner).lib)
+
+$(VIEWS)/kigoma.spef: $(KIGOMA_BUILD)/6_final.odb flow/views.tcl
+	set -o pipefail; VIEW=spef $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_spef.log
+
+$(VIEWS)/kigoma.lef: $(KIGOMA_BUILD)/6_final.odb flow/views.tcl
+	set -o pipefail; VIEW=lef $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_lef.log
+
+$(VIEWS)/kigoma_%.sdc: $(KIGOMA_BUILD)/6_final.odb flow/views.tcl $(SDC_FILES)
+	set -o pipefail; VIEW=sdc SIGNOFF_MODE=$* $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_sdc_$*.log
+
+$(VIEWS)/kigoma_%.lib: $(VIEWS)/kigoma.spef flow/views.tcl $(SDC_FILES)
+	set -o pipefail; VIEW=$* SIGNOFF_MODE=func $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_lib_$*.log

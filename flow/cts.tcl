@@ -1,0 +1,79 @@
+source flow/settings.tcl
+source flow/report.tcl
+source flow/clock_report.tcl
+source flow/clock_trim.tcl
+
+set build build/kigoma
+set reports $build/reports/cts
+file mkdir $reports
+
+# DESIGN
+read_kit_liberty [list $setup_corner $hold_corner]
+read_db $build/3_place.odb
+set_kit_dont_use
+read_flow_sdc
+set_kit_rc
+
+# SETTINGS
+# BUFx12 keeps the tree shallow on M5 wires. The tree buffers are SLVT,
+# because an LVT tree reached 348 ps of insertion at SS before routing,
+# against the limit of 350, where SLVT gave 308. Hold is repaired to a
+# margin over the flow's placement estimate of the parasitics.
+set clock_root_cell BUFx12_ASAP7_75t_SL
+set clock_buffer_cells {BUFx12_ASAP7_75t_SL}
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set hold_margin_ps 10
+
+# CLOCK TREE
+# One LVT tree from the clock pin at the south middle. Clock wires are
+# estimated as M5 (set_kit_rc), where the tree is routed. The register-file
+# clock pins hang behind their ICGx4 gates, which are sinks of the register
+# tree like the registers' own gates, so the macros are not on a tree of
+# their own.
+set start [clock seconds]
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+puts "clock tree took [expr {[clock seconds] - $start}] s"
+
+# SKEW TRIM
+# Early groups are aligned to the arrival that 90% of the sinks reach.
+set_propagated_clock [all_clocks]
+set start [clock seconds]
+set trimmed [trim_clock_tree $clock_delay_cell 16 4 0.9]
+puts "clock trim inserted $trimmed buffers in [expr {[clock seconds] - $start}] s"
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets now count from the registers' propagated mean arrival.
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree $reports/tree_before_repair.txt
+
+# TIMING REPAIR
+# Setup first, then hold with a margin for the difference between the flow's
+# placement estimate and extracted parasitics at sign-off.
+set start [clock seconds]
+repair_timing -setup -skip_last_gasp
+puts "setup repair took [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin_ps
+puts "hold repair took [expr {[clock seconds] - $start}] s"
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/4_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing $reports
+report_clock_tree $reports/tree.txt
+write_layout_facts $reports/cts.json cts [dict create]
+save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/cts.png

@@ -1,0 +1,34 @@
+source flow/settings.tcl
+source flow/report.tcl
+
+set build build/kigoma
+set reports $build/reports/final
+file mkdir $reports
+
+# DESIGN
+read_kit_liberty [list $setup_corner $hold_corner]
+read_db $build/5_route.odb
+set_kit_dont_use
+set ::clock_tree_built 1
+read_flow_sdc
+set_kit_rc
+
+# FILL
+# Decap cells first, then fillers, in the main threshold voltage. Fill has
+# pins only for the supplies, which the rails join by abutment.
+set fill_cells {}
+foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells ${base}_ASAP7_75t_[vt_cell_suffix $vt_main]
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# REPORTS
+write_layout_facts $reports/final.json final [dict create]
+save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/final.png

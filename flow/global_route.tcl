@@ -1,0 +1,54 @@
+source flow/settings.tcl
+source flow/report.tcl
+
+set build build/kigoma
+set reports $build/reports/global_route
+file mkdir $reports
+
+# DESIGN
+read_kit_liberty [list $setup_corner $hold_corner]
+read_db $build/4_1_spares.odb
+set_kit_dont_use
+set ::clock_tree_built 1
+read_flow_sdc
+set_kit_rc
+
+# GLOBAL ROUTE
+# Signals on M2 to M7 and the clock on M4 to M7; M8 and M9 carry the grid
+# only. Every routing layer keeps the kit's 25% adjustment.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set start [clock seconds]
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+puts "global route took [expr {[clock seconds] - $start}] s"
+
+# REPAIR ON ROUTED WIRES
+# Slew, load and timing are repaired again on global-route parasitics, and
+# only the nets that legalization moves are routed again.
+set start [clock seconds]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+puts "repair on routed wires took [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS
+# The kit's technology file gives no antenna ratios, so this check has
+# nothing to judge; it is run so that a rule added to the kit is not missed.
+check_antennas -report_file $reports/antennas.rpt
+check_placement -verbose
+
+write_db $build/5_1_grt.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage_timing $reports
+write_layout_facts $reports/global_route.json global_route [dict create]

@@ -1,0 +1,48 @@
+source flow/settings.tcl
+source flow/report.tcl
+
+set build build/kigoma
+set views $build/views
+file mkdir $views
+set view $::env(VIEW)
+
+# DESIGN
+# A timing view is written in a session with its corner alone, so that no
+# other corner's delays leak into it.
+if {$view in {slow fast typical}} {
+  read_kit_liberty [list $view]
+} else {
+  read_kit_liberty [list typical]
+}
+read_db $build/6_final.odb
+
+# PARASITICS
+if {$view eq "spef"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/kigoma.spef
+  exit
+}
+
+# ABSTRACT AND NETLIST
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $views/kigoma.lef
+  write_verilog $views/kigoma.v
+  exit
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+if {$view eq "sdc"} {
+  read_flow_sdc
+  write_sdc -no_timestamp $views/kigoma_$::env(SIGNOFF_MODE).sdc
+  exit
+}
+
+# TIMING MODEL
+# The parent supplies the boundary driver, so the views are written without
+# the constraints' driving cell, which would otherwise count into every arc.
+rename set_driving_cell constraints_set_driving_cell
+proc set_driving_cell {args} {}
+read_flow_sdc
+read_spef $views/kigoma.spef
+write_timing_model -library_name kigoma_$view $views/kigoma_$view.lib
