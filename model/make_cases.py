@@ -145,8 +145,10 @@ class Script:
     def knob(self, knob, target, value):
         self.record(OP_KNOB, target, knob, value)
 
-    def reset(self, cycles=256):
-        self.record(OP_RESET, 0, cycles)
+    def reset(self, cycles=256, test_mode=None):
+        # test_mode is (first cycle high, cycles high), counted from the fall of rst_n
+        start, length = test_mode or (0, 0)
+        self.record(OP_RESET, 0, cycles, (length << 16) | start)
         self.model.reset()
         self.open_change = None
 
@@ -455,6 +457,18 @@ def make_reset():
     script.wait(rng.randrange(10, 80))
     script.reset(300)
     traffic_burst(script, range(8), 6, pool)
+    script.idle()
+
+    # a second reset that falls among the initial credits
+    script.reset(256)
+    script.wait(13)
+    script.reset(256)
+    traffic_burst(script, range(8), 4, pool)
+    script.idle()
+
+    # test_mode raised in the middle of a reset
+    script.reset(256, test_mode=(100, 60))
+    traffic_burst(script, range(8), 4, pool)
     return script.finish()
 
 
@@ -616,6 +630,47 @@ def make_queue():
 
 
 # BANK TIMING
+# Leads from a freed window entry's bank to the bank of the command that takes the entry. They
+# average 4 and chain all 16 banks into one cycle.
+ROTATION_LEADS = (3, 4, 4, 4, 4, 4, 4, 4, 4, 4, 5, 3, 4, 5, 3, 5)
+
+
+def refresh_rotation(script, rows, interval=10, rounds=23):
+    # Every bank of every channel keeps one read waiting in the window through each of its
+    # refreshes. With t_rfc + t_miss one cycle longer than 16 intervals, a bank is busy or held
+    # from refresh to refresh, so each read issues t_rfc after its refresh and the next read of
+    # the bank waits for the following one. A row-hit flag that a refresh leaves set lets that
+    # next read issue t_miss - t_hit cycles early.
+    t_rfc = 14 * interval + interval // 2
+    script.config_write(km.TIMING_HIT, 1)
+    script.config_write(km.TIMING_MISS, 16 * interval + 1 - t_rfc)
+    script.config_write(km.TIMING_RFC, t_rfc)
+    script.config_write(km.REFRESH_INTERVAL, interval)
+    script.idle()
+    opened = [[next(rows) for _ in range(16)] for _ in range(4)]
+    count = 0
+
+    def load(bank):
+        nonlocal count
+        for channel in range(4):
+            script.read(channel, address(channel, bank, opened[channel][bank], count % 32))
+        count += 1
+
+    # first reads land in each bank's refresh busy time and only start the rhythm
+    script.sync_refresh(0, bank=15)
+    script.wait(interval // 2)
+    for bank in range(16):
+        script.wait(interval)
+        load(bank)
+
+    # The 20-entry window then stays full and one entry frees per interval. The first four reads
+    # fill the entries beyond one per bank, and each later one takes the entry of the bank
+    # ROTATION_LEADS behind it, so every bank passes through every entry within 21 rounds.
+    for position in range(-4, 16 * rounds - 4):
+        load((position + ROTATION_LEADS[position % 16]) % 16)
+    script.idle()
+
+
 def make_bank():
     script = Script("bank", 18)
     script.config_write(km.TIMING_HIT, 2)
@@ -754,6 +809,10 @@ def make_bank():
             script.write_access(4, address(channel, bank, opened, 2))
             script.read(5, address(channel, bank, opened, 3))
             script.idle()
+
+    # every window entry holds a row hit of every bank through a refresh
+    script.reset()
+    refresh_rotation(script, rows)
     return script.finish()
 
 
@@ -852,6 +911,16 @@ def make_hold():
         traffic_burst(script, others, 12, pool)
         script.config_read(km.TIMING_HIT)
         traffic_burst(script, others, 8, pool)
+        script.idle()
+
+    # a configuration packet behind one read on another port whose completion is held
+    for port in others:
+        script.knob(COMPLETION_HOLD, ALL, 1)
+        script.read(port, rng.choice(pool))
+        script.wait(30)
+        script.config_read(km.TIMING_HIT)
+        script.wait(40)
+        script.knob(COMPLETION_HOLD, ALL, 0)
         script.idle()
     return script.finish()
 

@@ -27,6 +27,7 @@ module kigoma_tb;
 
   // PINS
   logic rst_n;
+  logic test_mode;
   logic [15:0] scan_out;
   logic [PORTS-1:0] req_valid;
   logic [PORTS-1:0][63:0] req_flit;
@@ -46,7 +47,7 @@ module kigoma_tb;
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(1'b0),
-      .test_mode(1'b0),
+      .test_mode(test_mode),
       .scan_in(16'd0),
       .scan_out(scan_out),
       .req0_valid(req_valid[0]),
@@ -286,6 +287,7 @@ module kigoma_tb;
   int alternatives_waiting;
   int config_waiting;
   int last_config_response;
+  int config_answered;                   // configuration record answered in this cycle, or -1
   int last_any_send;
   int last_progress;
   logic checking;
@@ -670,6 +672,7 @@ module kigoma_tb;
     if (int'(entry.kind) == KIND_CONFIG_WRITE || int'(entry.kind) == KIND_CONFIG_READ) begin
       config_waiting--;
       last_config_response = cycle;
+      config_answered = index;
       if ((int'(entry.flags) & FLAG_MAP_CHANGE) != 0) begin
         if (change_old_open != 0)
           fail($sformatf("map change record %0d answered before %0d old-map commands", index,
@@ -684,6 +687,18 @@ module kigoma_tb;
       register_low[number] = register_writes[number] == 0 ? register_now[number]
                              : lower(register_low[number], register_now[number]);
     end
+  endtask
+
+  // A command seen at a channel before the configuration flit reached the pins was decoded ahead
+  // of the packet, so the packet must not be answered while that command is still unanswered.
+  task automatic check_config_order(input int config_index);
+    for (int port = 0; port < PORTS; port++)
+      foreach (outstanding[port][position]) begin
+        automatic int index = outstanding[port][position];
+        if (record_issue[index] >= 0 && record_issue[index] < record_pin[config_index])
+          fail($sformatf("configuration record %0d answered while record %0d of port %0d, issued in cycle %0d, waits for its response",
+                         config_index, index, port, record_issue[index]));
+      end
   endtask
 
   // MONITOR
@@ -752,8 +767,10 @@ module kigoma_tb;
       for (int channel = 0; channel < CHANNELS; channel++)
         for (int waiting = channel_waiting[channel].size() - 1; waiting >= 0; waiting--)
           if (record_issue[channel_waiting[channel][waiting]] >= 0) channel_waiting[channel].delete(waiting);
+      config_answered = -1;
       for (int port = 0; port < PORTS; port++)
         if (rsp_valid[port]) note_response(port);
+      if (config_answered >= 0) check_config_order(config_answered);
 
       // ISSUE RATE
       if (measuring && cycle >= measure_start) begin
@@ -823,12 +840,21 @@ module kigoma_tb;
                        channel, controller_credits[channel], COMPLETION_CREDITS));
   endtask
 
-  task automatic apply_reset(input int low_cycles);
+  // rst_n low holds the block in reset even while test_mode is high for part of the reset
+  task automatic apply_reset(input int low_cycles, input int test_from, input int test_cycles);
     rst_n = 1'b0;
     checking = 1'b0;
     quiet_from = cycle + RESET_QUIET_FROM;
     quiet_to = NEVER;
+    credit_rise = -1;
     clear_phase();
+    if (test_cycles > 0) begin
+      repeat (test_from) @(negedge clk);
+      test_mode = 1'b1;
+      repeat (test_cycles) @(negedge clk);
+      test_mode = 1'b0;
+      low_cycles -= test_from + test_cycles;
+    end
     repeat (low_cycles) @(negedge clk);
     rst_n = 1'b1;
     quiet_to = cycle + CREDIT_FIRST - 2;
@@ -965,6 +991,7 @@ module kigoma_tb;
     automatic logic [63:0] seed_value = 64'd1;
 
     rst_n = 1'b0;
+    test_mode = 1'b0;
     checking = 1'b0;
     trace = 1'b0;
     errors = 0;
@@ -1058,7 +1085,9 @@ module kigoma_tb;
         OP_KNOB: set_knob(int'(entry.arg), int'(entry.target), int'(entry.flit[31:0]));
         OP_RESET: begin
           if (int'(entry.arg) < RESET_MINIMUM) fail("case file asks for a reset below the minimum");
-          apply_reset(int'(entry.arg));
+          if (int'(entry.flit[15:0]) + int'(entry.flit[31:16]) > int'(entry.arg))
+            fail("case file raises test_mode beyond the end of its reset");
+          apply_reset(int'(entry.arg), int'(entry.flit[15:0]), int'(entry.flit[31:16]));
         end
         OP_INJECT: inject(entry);
         OP_MEASURE: begin
