@@ -291,7 +291,7 @@ order, which is the port's command order.
 Scheduling
 ----------
 
-Each channel keeps a window of up to ``WINDOW_DEPTH`` (16) commands, in queue
+Each channel keeps a window of up to ``WINDOW_DEPTH`` (20) commands, in queue
 order, and issues at most one per cycle.
 
 - Bank busy time. A command to bank b issued in cycle t with busy time T

@@ -222,15 +222,24 @@ Clock and scan
 --------------
 
 - One tree from the south-middle pin, built on M5 wire estimates with
-  BUFx12-class buffers. Every sink, the 16 macro clock pins included, must
-  see at most 350 ps of insertion and 80 ps of skew at every corner.
+  BUFx12 buffers. Every sink, the 16 macro clock pins included, must see at
+  most 350 ps of insertion and 80 ps of skew at every corner.
+- The tree buffers are SLVT. An LVT tree reached 348 ps of insertion at SS
+  on the placement estimate, which leaves no room for routing, and SLVT
+  brought it to 308 ps.
+- The tree builder balances gated and free branches by buffer levels, which
+  left the registers behind some gates about 100 ps early. After the tree,
+  every group of sinks (the registers behind one gate, or one leaf buffer's
+  cluster) whose mean arrival is early is delayed at its root by BUFx2
+  cells, up to the arrival that 90% of the sinks reach. This also clocks the
+  gates later, which their enable paths need.
 - Register enables are clock-gated by Yosys with ICGx1 cells. Macro clock
   gates are ICGx4. Every ICG test enable is ``scan_en``.
 - Every flop becomes SDFHx1, which has only QN, so chains invert. There are
   16 chains, stitched by placement, with no chain ending on the reset
   synchronizer's first stage. ``test_mode`` bypasses the reset synchronizer.
-- Flops and clock buffers are LVT. SLVT is used only where timing needs it,
-  at most 32% of cells.
+- Flops are LVT. SLVT is used for the tree buffers and where timing repair
+  needs it, at most 32% of cells.
 
 Power
 -----
