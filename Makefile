@@ -20,12 +20,14 @@ cases:
 
 # CONTINUOUS INTEGRATION
 # Function checks on the sources, then the flow through global placement, the
-# early constraint and tap check on that database, and the floorplan check.
+# early constraint and tap check on that database, the floorplan check, and
+# the own checks on their bad inputs.
 ci:
 	signoff run signoff/kigoma.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) check-global
 	signoff run signoff/kigoma.toml --early build/kigoma/3_1_global.odb --out build/signoff/early
-	@echo "ci: 3 passed, 0 failed"
+	$(MAKE) check-selftest
+	@echo "ci: 4 passed, 0 failed"
 
 # SIGN-OFF
 bench:
