@@ -12,6 +12,7 @@ set_kit_dont_use
 set ::clock_tree_built 1
 read_flow_sdc
 set_kit_rc
+set hold_margin_ps 10
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and the clock on M4 to M7; M8 and M9 carry the grid
@@ -25,7 +26,10 @@ puts "global route took [expr {[clock seconds] - $start}] s"
 
 # REPAIR ON ROUTED WIRES
 # Slew, load and timing are repaired again on global-route parasitics, and
-# only the nets that legalization moves are routed again.
+# only the nets that legalization moves are routed again. Setup repair is
+# capped here, because each of its iterations recomputes the whole design's
+# required times (about 1.5 s at this size, and the tree stage's repair took
+# 82 minutes). What is left goes to the repair on the routed database.
 set start [clock seconds]
 estimate_parasitics -global_routing
 repair_design
@@ -33,7 +37,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -max_iterations 400
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement
