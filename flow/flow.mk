@@ -2,6 +2,8 @@ KIGOMA_BUILD := build/kigoma
 STAMPS := $(KIGOMA_BUILD)/stamps
 LOGS := $(KIGOMA_BUILD)/logs
 NUM_THREADS ?= 8
+# Detailed routing scales with threads and runs alone, so it gets its own count.
+ROUTE_THREADS ?= 14
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SDC_FILES := constraints/clocks.sdc constraints/io.sdc constraints/scan.sdc
@@ -32,17 +34,11 @@ gds: $(KIGOMA_BUILD)/kigoma.gds
 synth_SETTINGS = WINDOW_DEPTH=$(WINDOW_DEPTH)
 floorplan_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 global_place_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-cts_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-spares_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-global_route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-final_SETTINGS =
-gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 place_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 cts_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 spares_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 global_route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+route_SETTINGS = NUM_THREADS=$(ROUTE_THREADS)
 final_SETTINGS =
 gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 synth_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/settings.tcl flow/synth.tcl scripts/count_cells.py
@@ -100,7 +96,7 @@ $(KIGOMA_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
 	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 $(KIGOMA_BUILD)/5_route.odb: $(STAMPS)/route.hash
-	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS); $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # The DEF and netlist come with the final database.
 $(KIGOMA_BUILD)/6_final.def: $(KIGOMA_BUILD)/6_final.odb

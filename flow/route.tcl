@@ -17,9 +17,9 @@ set_kit_rc
 # The router follows the global guides on M2 to M7. Its violation report is
 # written every five iterations so that a run that does not converge shows
 # early.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set start [clock seconds]
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -save_guide_updates -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/drc.rpt -save_guide_updates -drc_report_iter_step 5 -verbose 1
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS AND CONNECTIVITY
