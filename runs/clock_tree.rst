@@ -76,3 +76,46 @@ Fix
      - 312.9
      - 70.2
      - -122.7
+
+Run cts_d20
+-----------
+
+The tree stage of commit fa1dbaa (``make cts``, 8 threads) built the SLVT
+tree (1,828 BUFx12 with the root), trimmed it with 506 BUFx2 and then
+repaired setup and hold on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - time
+   * - after the trim
+     - -122.7 (225 endpoints, gate enables worst)
+     - -46.5 (7,205 endpoints with the 10 ps margin)
+     -
+   * - setup repair (807 resized, 18 buffers, 7 clones)
+     - +0.0
+     -
+     - 82 min
+   * - hold repair (508 buffers)
+     -
+     - +1.5
+     - 52 min
+   * - legalized, as saved
+     - -0.6
+     - +1.9
+     -
+
+The skew on the placement estimate was 70.7 ps at SS (239.9 to 310.6 ps)
+and 54.0 ps at FF (151.6 to 205.7 ps).
+
+Both repairs are slow at this size. A stack sample showed each setup
+iteration in a full required-time update and each hold endpoint in a full
+arrival update, about 1.5 s and 0.4 s each. Global routing therefore caps
+its setup repair, and the remaining misses are for a repair on the routed
+database.
+
+Not yet checked: the routed insertion and skew at every corner and mode
+(``make check-clock``) and the slew at the clock pins.

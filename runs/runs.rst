@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run below used ``NUM_THREADS`` 8 unless noted, the SS corner for setup
-and the FF corner for hold, ideal clocks and placement parasitics (no clock
-tree yet). Overflow is the global placer's routing overflow estimate; no run
+and the FF corner for hold, and placement parasitics. The clock is ideal up
+to placement and propagated from cts_d20 on. Overflow is the global placer's routing overflow estimate; no run
 has reached detailed routing, so there is no DRC count yet. The
 place_d20_loop and place_d20_split runs also ran global routing as a
 congestion estimate. place_d20_split is the same RTL as place_d20_loop, run
@@ -65,6 +65,16 @@ standard-cell area without macros.
      - global route 0
      - not routed
      - 11,554 (53.5% utilization)
+   * - cts_d20
+     - fa1dbaa
+     - 20
+     - clock tree, skew trim, setup and hold repair, spare gates
+     - -0.6
+     - -0.7
+     - +1.9
+     - not run
+     - not routed
+     - 12,837 (58.5% utilization, 89,044 cells with taps)
    * - global_d20
      - 2291137
      - 20
@@ -84,3 +94,9 @@ Records:
 - ``eco_trial.rst``: the refresh-postponement trial synthesis.
 - ``place_d20_loop.txt``: report excerpts of the place_d20_loop run.
 - ``place.png``: the placed block of the place_d20_loop run.
+- ``clock_tree.rst``: the clock tree trials, the gate enable paths and the
+  skew trim.
+- ``cts_d20.txt``: report excerpts of the cts_d20 run, with its repair and
+  spare gates.
+- ``cts.png``: the block after the clock tree (cts_d20).
+- ``mutants.rst``: the surviving mutants and the tests that now catch them.

@@ -8,38 +8,39 @@ per-bank refresh, and returns responses to each port in order through four
 64x64 reorder macros. It is one flat ASAP7 block at 900 MHz (1111 ps) with
 full scan.
 
-![placed block](runs/place.png)
+![block after the clock tree](runs/cts.png)
 
-**Status: not signed off.** The block is placed on its floorplan. Clock tree,
-routing, GDS and the whole sign-off run are the next work.
+**Status: not signed off.** The block goes through clock tree synthesis,
+spare gates, routing, fill and GDS by `make gds`. The first routed database
+and the first whole sign-off run are still open (see `signoff/pending`).
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`) and commit. Before the clock
-tree, timing uses an ideal clock and placement parasitics. Figures through
-the register-file macros rest on their typical-only models and are estimates.
+Figures name their run (see `runs/runs.rst`) and commit. Figures before
+routing use placement parasitics. Figures through the register-file macros
+rest on their typical-only models and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, ef3558d |
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
-| setup at SS, 1111 ps | slack not negative | -23.6 ps after placement (open); -26.0 ps in a repeat at 8 threads | place_d20_loop, ef3558d; place_d20_split, 2291137 |
-| scheduler loop slack for the ECO term | about 40 ps | +39.2 ps after placement | place_d20_loop, ef3558d |
-| hold at FF | slack not negative | -2.7 ps before hold repair (open) | place_d20_loop, ef3558d |
-| cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized, 75,588 placed with 3,338 taps | place_d20_loop, ef3558d |
-| starting utilization | 54% | 54.1% planned, 53.5% after placement | place_d20_loop, ef3558d |
-| SLVT share | at most 32% of cells | 1.5% | `scripts/vt_share.py` on place_d20_loop |
-| routing layers | signals M1 to M7 | global route estimate uses M2 to M7, no overflow | place_d20_loop, ef3558d |
-| clock insertion, skew | at most 350 ps, within 80 ps | no tree yet (open) | |
+| setup at SS, 1111 ps | slack not negative | -0.6 ps after the tree and repair (open until routed) | cts_d20, fa1dbaa |
+| hold at FF | slack not negative | +1.9 ps after hold repair with a 10 ps margin | cts_d20, fa1dbaa |
+| clock insertion | at most 350 ps | 310.6 ps at SS, 205.7 ps at FF, flow estimate (routed figure open) | cts_d20, fa1dbaa |
+| clock skew | within 80 ps | 70.7 ps at SS, 54.0 ps at FF, flow estimate (routed figure open) | cts_d20, fa1dbaa |
+| cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized; 89,044 after the tree, taps included | cts_d20, fa1dbaa |
+| starting utilization | 54% | 54.1% planned, 53.5% placed, 58.5% after the tree | place_d20_loop; cts_d20 |
+| SLVT share | at most 32% of cells | 5.2% (4,438 of 85,706) | `scripts/vt_share.py` on cts_d20 |
+| routing layers | signals M1 to M7 | signals and clock on M2 to M7 by the router's settings (routed figure open) | `flow/global_route.tcl` |
 | static IR drop | at most 3% per rail | not run (open) | |
 | port budgets, exceptions | the specification's | `signoff --early` passes sdc, constrained, exceptions | CI, 2291137 |
 | scan | 16 chains, full scan | 16 chains of 891 to 892 flops; shift simulation passed on a scratch stitch | place_d20_loop; `scripts/scan_shift_sim.py` |
 | reset | no control output unknown after reset | 0 of 668 output bits unknown | `scripts/reset_x_sim.py` on the synthesized netlist |
-| function | bench, coverage, mutants | pass | CI, 2291137 |
-| ECO | at most 400 cells | trial +864 cells whole-netlist, about 317 to 373 for the change logic (open) | `runs/eco_trial.rst` |
+| function | bench, coverage, mutants | pass; mutants 30 of 30 and 20 of 20 on the default draw | signoff `mutants`, 5057484 |
+| ECO | at most 400 cells | trial +864 cells whole-netlist, about 317 to 373 for the change logic; 434 spare gates placed (open) | `runs/eco_trial.rst`; cts_d20 |
 
-Open items stand in `signoff/pending`. The RTL is not frozen: clock tree
-synthesis, routing, GDS and the first whole sign-off run come next.
+Open items stand in `signoff/pending`. The RTL is not frozen yet: the
+routed database and the first whole sign-off run come first.
 
 ## Layout of the repository
 
@@ -61,8 +62,9 @@ synthesis, routing, GDS and the first whole sign-off run come next.
 ## Tools
 
 The project needs `signoff` (the sign-off command, installed on the build
-machines), Yosys with its built-in slang front end, OpenROAD, Verilator 5,
-Icarus Verilog and the ASAP7 kit with its flow platform under `$FLOW_HOME`.
+machines), Yosys with its built-in slang front end, OpenROAD, KLayout with
+its Python module (`$PYTHON_EXE`), Verilator 5, Icarus Verilog 13 and the
+ASAP7 kit with its flow platform under `$FLOW_HOME`.
 `make model` also needs Debian's `rumur` package (`apt-get install rumur`).
 The build folder is `build/`; a link to a cache folder is fine.
 
@@ -72,9 +74,13 @@ The build folder is `build/`; a link to a cache folder is fine.
 |---|---|
 | `make ci` | the test command: function checks, flow to global placement, early constraint check, floorplan check |
 | `make place` | synthesis, floorplan and placement with timing repair |
+| `make gds` | on to the clock tree, spare gates, routing, fill and the GDS |
+| `make views` | hand-off views: abstract LEF, netlist, SPEF, SDC for each mode, Liberty for each corner |
+| `make signoff` | rebuilds to GDS and the views, runs `signoff run` whole and the own checks on the final layout |
 | `make model` | the Murphi models |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make eco-trial` | synthesizes the refresh-postponement patch against the base |
-| `make check-scan check-reset-x check-vt` | the project's own scan, reset and Vt checks |
+| `make check-scan check-reset-x check-vt check-clock` | the project's own scan, reset, Vt and clock checks |
+| `make check-selftest` | each own check on a bad input, where it must fail, and on a good one |
 
 The test command is `make ci`.
