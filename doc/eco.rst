@@ -258,11 +258,12 @@ match in the routed database, which brings the scheduler logic down to about
 Spare gates
 -----------
 
-The base carries one spare cluster next to each scheduler, placed between
-the window entries and the refresh timer, and a small one next to the
-configuration registers. The clusters hold no flops. The mix follows the
-change logic above with about 20% margin. Spare inputs are tied low and
-outputs left open.
+The base carries one spare cluster on each scheduler's refresh timer, and
+a small one on the configuration registers (``flow/spares.tcl``, after the
+clock tree). The clusters hold no flops. The mix follows the change logic
+above with about 20% margin. Spare inputs are tied low through TIELOx1
+cells of 16 inputs each (17 per scheduler cluster, 3 at the configuration
+registers), outputs are left open, and every spare and tie is dont_touch.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +273,7 @@ outputs left open.
      - at the configuration registers
    * - ``AND2x2``
      - 24
-     - 2
+     - 4
    * - ``AND4x1``
      - 14
      -
@@ -281,13 +282,13 @@ outputs left open.
      - 4
    * - ``BUFx2``
      - 8
-     -
+     - 2
    * - ``OR4x1``
      - 8
      -
    * - ``OR3x1``
      - 4
-     -
+     - 2
    * - ``AO22x1``
      - 8
      - 4
@@ -296,16 +297,16 @@ outputs left open.
      -
    * - ``AO21x1``
      - 4
-     - 2
+     -
    * - ``OA21x2``
      - 4
-     - 2
+     -
    * - ``NAND2x1``
      - 4
      - 2
    * - ``NOR2x1``
      - 4
-     - 2
+     -
    * - ``XOR2x2``
      - 2
      -
@@ -313,8 +314,10 @@ outputs left open.
      - 104
      - 18
 
-That is 434 spare cells and about 40 um2 of cell area. With the spares in
-place the ECO adds only the 3 flops and their hold buffers.
+That is 434 spare cells and 71 ties. With the spares in place the ECO adds
+only the 3 flops and their hold buffers. Run cts_d20 placed the scheduler
+clusters at (61.7, 71.3), (64.4, 67.3), (74.1, 66.4) and (104.7, 67.0) um and
+the configuration cluster at (39.0, 105.8) um.
 
 Verification
 ------------
