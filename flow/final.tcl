@@ -13,6 +13,21 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_kit_rc
 
+# NET NAMES
+# The tree trim and the spare ties named each new net after its cell, which
+# a Verilog netlist can't hold. Every net that shares a name with an
+# instance takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "renamed $renamed nets"
+
 # FILL
 # Decap cells first, then fillers, in the main threshold voltage. Fill has
 # pins only for the supplies, which the rails join by abutment.

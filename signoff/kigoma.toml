@@ -73,18 +73,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched by location after it"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "req*_flit[48]", "req*_flit[49]", "req*_flit[50]", "req*_flit[51]", "req*_flit[52]", "req*_flit[53]",
+  "req*_flit[54]", "req*_flit[55]", "req*_flit[56]", "req*_flit[57]", "req*_flit[58]", "req*_flit[59]",
+  "req*_flit[60]", "req*_flit[61]", "req1_flit[40]", "req1_flit[41]", "req1_flit[42]", "req1_flit[43]",
+  "req1_flit[44]", "req1_flit[45]", "req1_flit[46]", "req1_flit[47]", "req2_flit[40]", "req2_flit[41]",
+  "req2_flit[42]", "req2_flit[43]", "req2_flit[44]", "req2_flit[45]", "req2_flit[46]", "req2_flit[47]",
+  "req3_flit[40]", "req3_flit[41]", "req3_flit[42]", "req3_flit[43]", "req3_flit[44]", "req3_flit[45]",
+  "req3_flit[46]", "req3_flit[47]", "req4_flit[40]", "req4_flit[41]", "req4_flit[42]", "req4_flit[43]",
+  "req4_flit[44]", "req4_flit[45]", "req4_flit[46]", "req4_flit[47]", "req5_flit[40]", "req5_flit[41]",
+  "req5_flit[42]", "req5_flit[43]", "req5_flit[44]", "req5_flit[45]", "req5_flit[46]", "req5_flit[47]",
+  "req6_flit[40]", "req6_flit[41]", "req6_flit[42]", "req6_flit[43]", "req6_flit[44]", "req6_flit[45]",
+  "req6_flit[46]", "req6_flit[47]", "req7_flit[40]", "req7_flit[41]", "req7_flit[42]", "req7_flit[43]",
+  "req7_flit[44]", "req7_flit[45]", "req7_flit[46]", "req7_flit[47]",
+]
+reason = "flit bits 61:48 carry no field of any command, and bits 47:40 hold only the configuration register address, which only port 0 decodes (interface specification, Flits and commands)"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin into the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer so that the tester controls reset during shift"
 
 # POWER
 [power]
