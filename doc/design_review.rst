@@ -83,10 +83,10 @@ their stage, and ``make model`` runs the messages and scheduler models.
    * - R9. A macro clock pin behind a small clock gate puts macro insertion
        near 400 ps and macro-to-flop skew over 80 ps.
      - moderate
-     - Tree buffers and gates may move to SLVT after tree building, flops
-       stay LVT, and macro clock gates are ICGx4 or stronger on the register
-       tree.
-     - clock tree script
+     - Tree buffers are SLVT, flops stay LVT, macro clock gates are ICGx4 on
+       the register tree, and the skew trim aligns early gate groups.
+     - clock tree run cts_d20 (flow estimate); ``make check-clock`` on the
+       routed database
    * - R10. An address-map write lets a later read go to an idle channel
        ahead of an earlier write to the same address on a busy one.
      - serious
@@ -103,7 +103,8 @@ their stage, and ``make model`` runs the messages and scheduler models.
        the reset synchronizer.
      - minor
      - The stitch script keeps synchronizer flops off chain ends.
-     - signoff crossings (mode shift)
+     - floorplan check (CI), which fails a chain that ends on the first
+       stage; sign-off's crossings check does not search the shift mode
    * - S1. Holding decode for a configuration write lost flits that senders
        had credits for, because the credited buffer held decoded commands
        behind the decoder.
