@@ -36,7 +36,22 @@ foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
   lappend fill_cells ${base}_ASAP7_75t_[vt_cell_suffix $vt_main]
 }
 filler_placement $fill_cells
+
+# SUPPLY CONNECTIONS
+# dont_touch blocks global_connect, which left the spare gates and their ties
+# off the supply nets. They are released for the connection alone.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "connected supplies with [llength $held] dont_touch cells released"
 check_placement -verbose
 
 write_db $build/6_final.odb
