@@ -75,6 +75,16 @@ standard-cell area without macros.
      - not run
      - not routed
      - 12,837 (58.5% utilization, 89,044 cells with taps)
+   * - grt_d20
+     - 340b365
+     - 20
+     - global route, repair on global-route parasitics (setup capped at 400 iterations), hold repair
+     - -15.4
+     - -40.0
+     - +8.2
+     - global route 0
+     - not routed
+     - 13,075 (59.4% utilization, 90,762 cells with taps)
    * - global_d20
      - 2291137
      - 20
@@ -99,4 +109,5 @@ Records:
 - ``cts_d20.txt``: report excerpts of the cts_d20 run, with its repair and
   spare gates.
 - ``cts.png``: the block after the clock tree (cts_d20).
+- ``grt_d20.txt``: report excerpts of the grt_d20 run.
 - ``mutants.rst``: the surviving mutants and the tests that now catch them.
