@@ -11,8 +11,11 @@ full scan.
 ![block after the clock tree](runs/cts.png)
 
 **Status: not signed off.** The block goes through clock tree synthesis,
-spare gates, routing, fill and GDS by `make gds`. The first routed database
-and the first whole sign-off run are still open (see `signoff/pending`).
+spare gates, routing, fill and GDS by `make gds`. The first pass has reached
+detailed routing. The routed database, the GDS and the first whole sign-off
+run are still open (see `signoff/pending`). Trial runs of `signoff` on the
+spare-gate database pass size, structure, crossings, gatesim, equiv, rtl,
+placement, macros and grid.
 
 ## Targets and results
 
@@ -24,14 +27,14 @@ rest on their typical-only models and are estimates.
 |---|---|---|---|
 | sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, ef3558d |
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
-| setup at SS, 1111 ps | slack not negative | -0.6 ps after the tree and repair (open until routed) | cts_d20, fa1dbaa |
-| hold at FF | slack not negative | +1.9 ps after hold repair with a 10 ps margin | cts_d20, fa1dbaa |
+| setup at SS, 1111 ps | slack not negative | -15.4 ps, TNS -40 ps, on global-route parasitics (open) | grt_d20, 340b365 |
+| hold at FF | slack not negative | +8.2 ps on global-route parasitics (routed figure open) | grt_d20, 340b365 |
 | clock insertion | at most 350 ps | 310.6 ps at SS, 205.7 ps at FF, flow estimate (routed figure open) | cts_d20, fa1dbaa |
 | clock skew | within 80 ps | 70.7 ps at SS, 54.0 ps at FF, flow estimate (routed figure open) | cts_d20, fa1dbaa |
-| cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized; 89,044 after the tree, taps included | cts_d20, fa1dbaa |
-| starting utilization | 54% | 54.1% planned, 53.5% placed, 58.5% after the tree | place_d20_loop; cts_d20 |
+| cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized; 90,762 at global route, 3,338 taps included | grt_d20, 340b365 |
+| starting utilization | 54% | 54.1% planned, 53.5% placed, 59.4% at global route | place_d20_loop; grt_d20 |
 | SLVT share | at most 32% of cells | 5.2% (4,438 of 85,706) | `scripts/vt_share.py` on cts_d20 |
-| routing layers | signals M1 to M7 | signals and clock on M2 to M7 by the router's settings (routed figure open) | `flow/global_route.tcl` |
+| routing layers | signals M1 to M7 | global route on M2 to M7 without overflow (detailed route open) | grt_d20, 340b365 |
 | static IR drop | at most 3% per rail | not run (open) | |
 | port budgets, exceptions | the specification's | `signoff --early` passes sdc, constrained, exceptions | CI, 2291137 |
 | scan | 16 chains, full scan | 16 chains of 891 to 892 flops; shift simulation passed on a scratch stitch | place_d20_loop; `scripts/scan_shift_sim.py` |
