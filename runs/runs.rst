@@ -110,4 +110,6 @@ Records:
   spare gates.
 - ``cts.png``: the block after the clock tree (cts_d20).
 - ``grt_d20.txt``: report excerpts of the grt_d20 run.
+- ``signoff_trial.rst``: sign-off trials on the spare-gate database and the
+  fixes they led to.
 - ``mutants.rst``: the surviving mutants and the tests that now catch them.
