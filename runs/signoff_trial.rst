@@ -52,7 +52,8 @@ Results
    * - crossings
      - pass after the fix above
    * - gatesim
-     - pass (20 of 20 runs, on the synthesized and the spare-gate netlists)
+     - pass (all ten tests on the synthesized and the spare-gate netlists,
+       from three random starts and from all ones)
    * - equiv, rtl
      - pass
    * - placement, macros
