@@ -7,7 +7,7 @@ file mkdir $reports
 
 # DESIGN
 read_kit_liberty [list $setup_corner $hold_corner]
-read_db $build/5_route.odb
+read_db $build/5_2_repair.odb
 set_kit_dont_use
 set ::clock_tree_built 1
 read_flow_sdc

@@ -16,7 +16,7 @@ TREE_SDC_FILES := $(SDC_FILES) constraints/flow.sdc
 OPENROAD_RUN = set -o pipefail; mkdir -p $(LOGS); QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
-.PHONY: synth floorplan global_place place cts spares global_route route final gds views check-floorplan check-global FORCE
+.PHONY: synth floorplan global_place place cts spares global_route route route_repair final gds views check-floorplan check-global FORCE
 .DELETE_ON_ERROR:
 
 synth: $(KIGOMA_BUILD)/1_synth.v
@@ -27,6 +27,7 @@ cts: $(KIGOMA_BUILD)/4_cts.odb
 spares: $(KIGOMA_BUILD)/4_1_spares.odb
 global_route: $(KIGOMA_BUILD)/5_1_grt.odb
 route: $(KIGOMA_BUILD)/5_route.odb
+route_repair: $(KIGOMA_BUILD)/5_2_repair.odb
 final: $(KIGOMA_BUILD)/6_final.odb
 gds: $(KIGOMA_BUILD)/kigoma.gds
 
@@ -39,6 +40,7 @@ cts_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 spares_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 global_route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 route_SETTINGS = NUM_THREADS=$(ROUTE_THREADS)
+route_repair_SETTINGS = NUM_THREADS=$(ROUTE_THREADS)
 final_SETTINGS =
 gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 synth_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/settings.tcl flow/synth.tcl scripts/count_cells.py
@@ -51,7 +53,9 @@ cts_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/3_place.odb flow/settings.tcl 
 spares_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_cts.odb flow/settings.tcl flow/spares.tcl flow/report.tcl $(SDC_FILES)
 global_route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_1_spares.odb flow/settings.tcl flow/global_route.tcl flow/report.tcl $(SDC_FILES)
 route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_1_grt.odb flow/settings.tcl flow/route.tcl flow/report.tcl $(SDC_FILES)
-final_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_route.odb flow/settings.tcl flow/final.tcl flow/report.tcl $(SDC_FILES)
+route_repair_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_route.odb flow/settings.tcl flow/route_repair.tcl flow/report.tcl \
+  $(SDC_FILES)
+final_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_2_repair.odb flow/settings.tcl flow/final.tcl flow/report.tcl $(SDC_FILES)
 gds_INPUTS = $(KIGOMA_BUILD)/6_final.def flow/flow.mk
 
 # CONTENT STAMPS
@@ -65,7 +69,8 @@ $(STAMPS)/cts.hash: $(KIGOMA_BUILD)/3_place.odb
 $(STAMPS)/spares.hash: $(KIGOMA_BUILD)/4_cts.odb
 $(STAMPS)/global_route.hash: $(KIGOMA_BUILD)/4_1_spares.odb
 $(STAMPS)/route.hash: $(KIGOMA_BUILD)/5_1_grt.odb
-$(STAMPS)/final.hash: $(KIGOMA_BUILD)/5_route.odb
+$(STAMPS)/route_repair.hash: $(KIGOMA_BUILD)/5_route.odb
+$(STAMPS)/final.hash: $(KIGOMA_BUILD)/5_2_repair.odb
 $(STAMPS)/gds.hash: $(KIGOMA_BUILD)/6_final.def
 
 $(STAMPS)/%.hash: FORCE
@@ -97,6 +102,10 @@ $(KIGOMA_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
 
 $(KIGOMA_BUILD)/5_route.odb: $(STAMPS)/route.hash
 	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS); $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# Timing repair on the routed wires, extracted with the kit's rules.
+$(KIGOMA_BUILD)/5_2_repair.odb: $(STAMPS)/route_repair.hash
+	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS); $(OPENROAD_RUN) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
 
 # The DEF and netlist come with the final database.
 $(KIGOMA_BUILD)/6_final.def: $(KIGOMA_BUILD)/6_final.odb

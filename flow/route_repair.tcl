@@ -1,0 +1,157 @@
+source flow/settings.tcl
+source flow/report.tcl
+
+set build build/kigoma
+set reports $build/reports/route_repair
+file mkdir $reports
+
+# DESIGN
+read_kit_liberty [list $setup_corner $hold_corner]
+read_db $build/5_route.odb
+set_kit_dont_use
+set ::clock_tree_built 1
+read_flow_sdc
+set_kit_rc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# PARASITICS FROM THE ROUTED WIRES
+# The kit has one RC set, so the routed wires are extracted once with its
+# rules and read into both corners.
+proc extract_routed {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::reports/$name.spef
+  foreach corner [list $::setup_corner $::hold_corner] {
+    read_spef -corner $corner $::reports/$name.spef
+  }
+}
+extract_routed routed
+puts "before repair:"
+file mkdir $reports/before
+set before [report_stage_timing $reports/before]
+
+# SETUP BY THRESHOLD VOLTAGE
+# A cell and its SLVT twin share one footprint and pin layout, so a swap
+# needs no new wire and the extracted parasitics stay valid. On each failing
+# setup path at the slow corner, the combinational cells between the launch
+# and the capture register are swapped; the registers, the clock gates and
+# the tree keep their cells, so skew and the registers' hold do not move.
+proc slvt_twin {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+    return NULL
+  }
+  return [$::db findMaster $twin]
+}
+
+# The data cells of a path, from the capture register back to the launch.
+proc data_cells {end} {
+  set cells {}
+  set pins [[$end path] pins]
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE"} {
+      break
+    }
+    dict set cells [$inst getName] $inst
+  }
+  return [dict values $cells]
+}
+
+set swapped 0
+set rounds 0
+while {$rounds < 50} {
+  incr rounds
+  set ends [find_timing_paths -path_delay max -scenes $setup_corner -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max 0]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set this_round 0
+  foreach end $ends {
+    foreach inst [data_cells $end] {
+      set twin [slvt_twin [$inst getMaster]]
+      if {$twin eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      $inst swapMaster $twin
+      incr this_round
+    }
+  }
+  puts "setup round $rounds: [llength $ends] failing endpoints, $this_round cells swapped to SLVT"
+  incr swapped $this_round
+  if {$this_round == 0} {
+    break
+  }
+}
+puts "swapped $swapped cells to SLVT in $rounds rounds"
+
+# REPAIR WITH NEW WIRES
+# What still fails goes to the resizer: setup by sizing and buffering, hold
+# by delay buffers at the fast corner. Only the nets whose pins it adds,
+# resizes or moves lose their wires and are routed again; every other net
+# keeps its detailed route.
+set setup_wns [sta::worst_slack -max -scene $setup_corner]
+set hold_wns [sta::worst_slack -min -scene $hold_corner]
+puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s" $setup_wns $setup_corner \
+  $hold_wns $hold_corner]
+set rerouted 0
+if {$setup_wns < 0 || $hold_wns < 0} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  if {$setup_wns < 0} {
+    repair_timing -setup -skip_last_gasp -max_iterations 200
+  }
+  if {[sta::worst_slack -min -scene $hold_corner] < 0} {
+    repair_timing -hold -hold_margin 2
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set rerouted [dict size $touched]
+  puts "routing $rerouted nets again"
+  global_route -end_incremental
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  extract_routed repaired
+}
+
+check_antennas -report_file $reports/antennas.rpt
+check_placement -verbose
+write_db $build/5_2_repair.odb
+
+# REPORTS
+puts "after repair:"
+file mkdir $reports/after
+set after [report_stage_timing $reports/after]
+set out [open $reports/repair.txt w]
+puts $out [format "before: setup %.1f ps TNS %.1f ps at %s, hold %.1f ps TNS %.1f ps at %s" \
+  {*}[lrange $before 0 1] $setup_corner {*}[lrange $before 2 3] $hold_corner]
+puts $out "SLVT swaps: $swapped in $rounds rounds; nets routed again: $rerouted"
+puts $out [format "after: setup %.1f ps TNS %.1f ps at %s, hold %.1f ps TNS %.1f ps at %s" \
+  {*}[lrange $after 0 1] $setup_corner {*}[lrange $after 2 3] $hold_corner]
+close $out
