@@ -66,7 +66,7 @@ In the cycle in which a refresh issues, the window is searched for the bank
 that is being refreshed, not for the next one, because the search uses the
 registered due bank. The next refresh is therefore postponed for one cycle
 whenever the count allows it, and two refreshes issue in consecutive cycles
-only when the count is at or above the threshold. We accept that cycle,
+only when the count is at or above the threshold. The design accepts that cycle,
 because a search for the next bank as well would double the search logic.
 
 An example with threshold 4 and every bank busy with row misses:
@@ -156,8 +156,8 @@ The patch changes four files and keeps every port of ``kigoma``.
 
 The decision runs from flops through the entry match, ``due_occupied`` and
 ``postpone`` into ``hold_next``, and from there into ``bank_ready`` and
-``refresh_issue``. It does not pass through the select and issue loop. We
-ran static timing on the trial netlist at SS with LVT cells, ideal clock and
+``refresh_issue``. It does not pass through the select and issue loop.
+Static timing ran on the trial netlist at SS with LVT cells, ideal clock and
 no wires. The new path from ``due_bank`` to ``bank_ready`` arrives at 706 ps,
 the threshold register reaches ``bank_ready`` at 457 ps, and the loop ends
 at 817 ps against 805 ps in the base netlist.
@@ -217,7 +217,7 @@ count a long way:
   scheduler.
 
 An ECO on the routed database keeps the existing cells and adds only the
-difference. We synthesized that difference on its own with the same
+difference. That difference was synthesized on its own with the same
 settings, taking the base nets as inputs.
 
 .. list-table::
@@ -246,9 +246,9 @@ state rebuilt it is about 373. A rebuilt entry match would need more than
 The 3 new flops are the threshold. They join the clock leaf and scan chain
 of the other configuration registers, which have a synchronous reset and no
 clock gate. Their data comes from the configuration write data register
-through a few gates, a short path, so we allow two hold buffers each.
+through a few gates, a short path, so the estimate allows two hold buffers each.
 
-We recommend that the base takes the ``window`` and ``refresh_timer`` part of
+The recommendation is that the base takes the ``window`` and ``refresh_timer`` part of
 the patch before freeze, with ``postpone`` tied to 0. That part is the same
 function as the base (the equivalence check below proves the patched
 scheduler equal to the base at threshold 0), and it leaves the ungated entry

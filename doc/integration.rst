@@ -79,7 +79,7 @@ so the budgets hold for any partner that keeps to them.
 Power
 -----
 
-The block is fed from the chip's bumps over it. We assume each rail's bumps
+The block is fed from the chip's bumps over it. The plan assumes each rail's bumps
 on a 40 um pitch, VDD pads centred at (10 + 40i, 10 + 40j) um from the die
 origin and VSS pads 20 um further in both axes, each 16 um pad over three
 1.6 um M8 and M9 straps. The block's static drop is held to 3% of the supply

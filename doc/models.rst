@@ -15,7 +15,7 @@ the models and fails unless each one reports the error it is meant to cause.
 Results
 -------
 
-Both models pass. The times are the range of wall times over our runs on the
+Both models pass. The times are the range of wall times over the project's runs on the
 15-core development machine with four threads.
 
 .. list-table::
@@ -327,19 +327,19 @@ running them gave these findings.
   ``t_rfc``, because the bank is due again by the time its refresh busy time
   ends. In the model (two banks, ``t_rfc`` 5) the oldest command never issued
   at an interval of 2, and waited at most 30 cycles at 3. With ``t_rfc`` 6 an
-  interval of 3 also starved it. We propose that the specification requires
+  interval of 3 also starved it. The proposal is that the specification requires
   ``REFRESH_INTERVAL`` to be 0 or to give 16 times ``t_refi`` above
   ``t_rfc``. The reset values give 3504 against 175.
 - With the interval at or above ``t_miss`` the model never owed two
   refreshes. At an interval of 3 with ``t_miss`` 4 it owed two and never
-  three. At an interval of 1 it reached the limit of 7. We decided that an
+  three. At an interval of 1 it reached the limit of 7. The design takes it that an
   expiry finding 7 owed is lost, and the rule above keeps the block away
   from it.
 - The refresh hold in ``bank_ready`` never changes the outcome in the base
   design. With the hold removed the model reaches the same number of states
   and no check fails. The due bank can only be ready when its busy count is
   zero, and in that cycle ``refresh_issue`` is already set and holds every
-  bank. We keep the hold, because refresh postponement will let
+  bank. The hold stays, because refresh postponement will let
   ``refresh_issue`` stay low in such a cycle.
 
 The models forced these decisions, which the specification can take.

@@ -2,8 +2,8 @@ Refresh-postponement trial synthesis
 ====================================
 
 The refresh-postponement change must fit in 400 added or moved cells on the
-routed base. We applied ``eco/refresh_postpone.patch`` to a copy of the RTL
-and synthesized both with the project's script at ``WINDOW_DEPTH`` 20
+routed base. ``eco/refresh_postpone.patch`` was applied to a copy of the RTL,
+and both were synthesized with the project's script at ``WINDOW_DEPTH`` 20
 (``make eco-trial``).
 
 .. list-table::

@@ -14,7 +14,7 @@ survived, and the check reported:
    survivor 107 (control): rtl/ingress_port.sv:233: u_reset_sync.reset[0] stuck at 0 as the condition of 'if (reset) begin', in the logic of g_ingress[0].g_config.u_ingress_port.credit
 
 Each of the four changes what the block does at its pins, so none is
-equivalent. We answered all of them in the testbench and the case files. The
+equivalent. All of them are answered in the testbench and the case files. The
 RTL, the mutant settings and the draw are unchanged. One more mutant of the
 draw (26, a constant in the age matrix) was proved equivalent by the check
 itself and replaced.
@@ -112,7 +112,7 @@ operation. The implementation plan (section Clock and scan) has
 reset the block with ``test_mode`` high. The reset run raises ``test_mode``
 from cycle 100 to cycle 160 of a 256-cycle reset, and the existing check that
 every valid and credit output stays low from the fifth edge after the fall
-of ``rst_n`` catches the mutant when it sends the initial credits. We do not
+of ``rst_n`` catches the mutant when it sends the initial credits. The bench does not
 check the block with ``test_mode`` high out of reset, which the specification
 leaves undefined.
 

@@ -1,10 +1,10 @@
 Window depth from trial synthesis and the sustained workload
 ============================================================
 
-The window depth is the one parameter that moves the block's size much. We
-synthesized the full RTL at each legal depth with the project's synthesis
+The window depth is the one parameter that moves the block's size much. The
+full RTL was synthesized at each legal depth with the project's synthesis
 script (``flow/synth.tcl``, LVT, SS Liberty, clock gating, no timing repair)
-and ran the sustained workload of the testbench at each depth.
+and the sustained workload of the testbench was run at each depth.
 
 .. list-table::
    :header-rows: 1
