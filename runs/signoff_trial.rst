@@ -2,8 +2,8 @@ Sign-off trials on the spare-gate database
 ==========================================
 
 Detailed routing of the first pass takes longer than an hour, so the checks
-that read only the netlist and the placement on the database of the spare-
-gate stage (``4_1_spares.odb`` of cts_d20), through a copy of
+that read only the netlist and the placement on the database of the
+spare-gate stage (``4_1_spares.odb`` of cts_d20), through a copy of
 ``signoff/kigoma.toml`` whose ``files.odb`` named it, were run first. These
 are trials: the final database gets the same checks in the whole run.
 
