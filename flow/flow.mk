@@ -53,7 +53,7 @@ cts_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/3_place.odb flow/settings.tcl 
 spares_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_cts.odb flow/settings.tcl flow/spares.tcl flow/report.tcl $(SDC_FILES)
 global_route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_1_spares.odb flow/settings.tcl flow/global_route.tcl flow/report.tcl $(SDC_FILES)
 route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_1_grt.odb flow/settings.tcl flow/route.tcl flow/report.tcl $(SDC_FILES)
-route_repair_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_route.odb flow/settings.tcl flow/route_repair.tcl flow/report.tcl \
+route_repair_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_route.odb flow/settings.tcl flow/route_repair.tcl flow/extract.tcl flow/report.tcl \
   $(SDC_FILES)
 final_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_2_repair.odb flow/settings.tcl flow/final.tcl flow/report.tcl $(SDC_FILES)
 gds_INPUTS = $(KIGOMA_BUILD)/6_final.def flow/flow.mk
@@ -105,7 +105,7 @@ $(KIGOMA_BUILD)/5_route.odb: $(STAMPS)/route.hash
 
 # Timing repair on the routed wires, extracted with the kit's rules.
 $(KIGOMA_BUILD)/5_2_repair.odb: $(STAMPS)/route_repair.hash
-	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS); $(OPENROAD_RUN) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
+	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS) OPENROAD_EXE=$(OPENROAD); $(OPENROAD_RUN) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
 
 # The DEF and netlist come with the final database.
 $(KIGOMA_BUILD)/6_final.def: $(KIGOMA_BUILD)/6_final.odb

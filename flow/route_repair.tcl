@@ -17,15 +17,22 @@ set db [ord::get_db]
 
 # PARASITICS FROM THE ROUTED WIRES
 # The kit has one RC set, so the routed wires are extracted once with its
-# rules and read into both corners.
-proc extract_routed {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::reports/$name.spef
+# rules and read into both corners. Extraction runs in a session of its own
+# (flow/extract.tcl), because it drops the router's patches from the
+# database in memory.
+proc extract_routed {db name} {
+  set spef $::reports/$name.spef
+  file delete $spef
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash \
+    -threads $::env(NUM_THREADS) -exit flow/extract.tcl > $::reports/extract_$name.log 2>@1
+  if {![file exists $spef]} {
+    error "extraction of $db wrote no $spef"
+  }
   foreach corner [list $::setup_corner $::hold_corner] {
-    read_spef -corner $corner $::reports/$name.spef
+    read_spef -corner $corner $spef
   }
 }
-extract_routed routed
+extract_routed $build/5_route.odb routed
 puts "before repair:"
 file mkdir $reports/before
 set before [report_stage_timing $reports/before]
@@ -137,12 +144,14 @@ if {$setup_wns < 0 || $hold_wns < 0} {
   global_route -end_incremental
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   detailed_route -output_drc $reports/drc.rpt -verbose 1
-  extract_routed repaired
 }
 
 check_antennas -report_file $reports/antennas.rpt
 check_placement -verbose
 write_db $build/5_2_repair.odb
+if {$rerouted > 0} {
+  extract_routed $build/5_2_repair.odb repaired
+}
 
 # REPORTS
 puts "after repair:"
