@@ -2,8 +2,6 @@ KIGOMA_BUILD := build/kigoma
 STAMPS := $(KIGOMA_BUILD)/stamps
 LOGS := $(KIGOMA_BUILD)/logs
 NUM_THREADS ?= 8
-# Detailed routing scales with threads and runs alone, so it gets its own count.
-ROUTE_THREADS ?= 14
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SDC_FILES := constraints/clocks.sdc constraints/io.sdc constraints/scan.sdc
@@ -39,8 +37,8 @@ place_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 cts_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 spares_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 global_route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-route_SETTINGS = NUM_THREADS=$(ROUTE_THREADS)
-route_repair_SETTINGS = NUM_THREADS=$(ROUTE_THREADS)
+route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+route_repair_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 final_SETTINGS =
 gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 synth_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/settings.tcl flow/synth.tcl scripts/count_cells.py
@@ -101,11 +99,11 @@ $(KIGOMA_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
 	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 $(KIGOMA_BUILD)/5_route.odb: $(STAMPS)/route.hash
-	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS); $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Timing repair on the routed wires, extracted with the kit's rules.
 $(KIGOMA_BUILD)/5_2_repair.odb: $(STAMPS)/route_repair.hash
-	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS) OPENROAD_EXE=$(OPENROAD); $(OPENROAD_RUN) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
+	export SDC_FILES="$(TREE_SDC_FILES)" OPENROAD_EXE=$(OPENROAD); $(OPENROAD_RUN) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
 
 # The DEF and netlist come with the final database.
 $(KIGOMA_BUILD)/6_final.def: $(KIGOMA_BUILD)/6_final.odb
