@@ -241,6 +241,24 @@ Clock and scan
 - Flops are LVT. SLVT is used for the tree buffers and where timing repair
   needs it, at most 32% of cells.
 
+Routing and timing repair
+-------------------------
+
+- Global route on M2 to M7 (the clock on M4 to M7) with the kit's 25%
+  adjustment on every layer, repair of slew, load, setup (capped) and hold
+  on global-route parasitics, then detailed route. M8 and M9 carry the grid
+  only.
+- A repair stage on the routed database (``flow/route_repair.tcl``) reads
+  the routed wires extracted with the kit's rules, in a session of their
+  own because extraction drops the router's patches from the database in
+  memory. On each failing setup path it swaps the combinational cells to
+  their SLVT twins, which share footprint and pins and need no new wire.
+  What still fails goes to the resizer under incremental global route; only
+  the nets whose pins were added, resized or moved lose their wires and are
+  routed again.
+- Fill (decap, then filler) comes after the repair, so that the repair finds
+  room.
+
 Power
 -----
 
