@@ -2,6 +2,10 @@ KIGOMA_BUILD := build/kigoma
 STAMPS := $(KIGOMA_BUILD)/stamps
 LOGS := $(KIGOMA_BUILD)/logs
 NUM_THREADS ?= 8
+# Detailed routing runs alone and scales with threads, so its stages have a
+# pinned count of their own, and a cap on the router's iterations.
+ROUTE_THREADS ?= 14
+ROUTE_END_ITERATION ?= 1
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SDC_FILES := constraints/clocks.sdc constraints/io.sdc constraints/scan.sdc
@@ -13,6 +17,8 @@ TREE_SDC_FILES := $(SDC_FILES) constraints/flow.sdc
 # The layout picture is drawn by the GUI's renderer on Qt's offscreen platform.
 OPENROAD_RUN = set -o pipefail; mkdir -p $(LOGS); QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
+OPENROAD_RUN_ROUTE = set -o pipefail; mkdir -p $(LOGS); QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 .PHONY: synth floorplan global_place place cts spares global_route route route_repair final gds views check-floorplan check-global FORCE
 .DELETE_ON_ERROR:
@@ -37,8 +43,8 @@ place_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 cts_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 spares_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 global_route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
-route_repair_SETTINGS = NUM_THREADS=$(NUM_THREADS)
+route_SETTINGS = NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+route_repair_SETTINGS = NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 final_SETTINGS =
 gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 synth_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/settings.tcl flow/synth.tcl scripts/count_cells.py
@@ -99,11 +105,13 @@ $(KIGOMA_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
 	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 $(KIGOMA_BUILD)/5_route.odb: $(STAMPS)/route.hash
-	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION); \
+	  $(OPENROAD_RUN_ROUTE) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Timing repair on the routed wires, extracted with the kit's rules.
 $(KIGOMA_BUILD)/5_2_repair.odb: $(STAMPS)/route_repair.hash
-	export SDC_FILES="$(TREE_SDC_FILES)" OPENROAD_EXE=$(OPENROAD); $(OPENROAD_RUN) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
+	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	  OPENROAD_EXE=$(OPENROAD); $(OPENROAD_RUN_ROUTE) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
 
 # The DEF and netlist come with the final database.
 $(KIGOMA_BUILD)/6_final.def: $(KIGOMA_BUILD)/6_final.odb

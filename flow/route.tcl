@@ -14,12 +14,15 @@ read_flow_sdc
 set_kit_rc
 
 # DETAILED ROUTE
-# The router follows the global guides on M2 to M7. Its violation report is
-# written every five iterations so that a run that does not converge shows
-# early.
+# The router follows the global guides on M2 to M7. ROUTE_END_ITERATION caps
+# its optimization iterations: at this size the first pass at eight threads
+# took 82 minutes for iteration 0 (50,021 violations left) and was on course
+# for over two hours in iteration 1. A capped route leaves violations, which
+# the routing check reports; the report of every route goes to drc.rpt.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set start [clock seconds]
-detailed_route -output_drc $reports/drc.rpt -save_guide_updates -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/drc.rpt -save_guide_updates -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter $::env(ROUTE_END_ITERATION)
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS AND CONNECTIVITY

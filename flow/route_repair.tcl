@@ -143,7 +143,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
   puts "routing $rerouted nets again"
   global_route -end_incremental
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION)
 }
 
 check_antennas -report_file $reports/antennas.rpt
