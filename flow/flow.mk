@@ -5,7 +5,7 @@ NUM_THREADS ?= 8
 # Detailed routing runs alone and scales with threads, so its stages have a
 # pinned count of their own, and a cap on the router's iterations.
 ROUTE_THREADS ?= 14
-ROUTE_END_ITERATION ?= 1
+ROUTE_END_ITERATION ?= 0
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SDC_FILES := constraints/clocks.sdc constraints/io.sdc constraints/scan.sdc

@@ -14,11 +14,12 @@ read_flow_sdc
 set_kit_rc
 
 # DETAILED ROUTE
-# The router follows the global guides on M2 to M7. ROUTE_END_ITERATION caps
-# its optimization iterations: at this size the first pass at eight threads
-# took 82 minutes for iteration 0 (50,021 violations left) and was on course
-# for over two hours in iteration 1. A capped route leaves violations, which
-# the routing check reports; the report of every route goes to drc.rpt.
+# The router follows the global guides on M2 to M7. ROUTE_END_ITERATION is
+# the last optimization iteration that it runs (0 runs iteration 0 alone).
+# At this size, uncapped at eight threads, iteration 0 took 82 minutes and
+# left 39,953 violations, and iteration 1 was on course for over two hours
+# (runs/route_d20.rst). A capped route leaves violations, which the routing
+# check reports; the router's report goes to drc.rpt.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set start [clock seconds]
 detailed_route -output_drc $reports/drc.rpt -save_guide_updates -drc_report_iter_step 1 -verbose 1 \
