@@ -1,0 +1,58 @@
+Detailed routing of the first pass
+==================================
+
+Runs route_d20_full (uncapped, stopped) and route_d20 (capped), both from
+the global-route database of grt_d20 (commit 340b365): 90,762 cells,
+no global-route overflow, M2 at 55% and M3 at 47% of their resources, M7
+at 2%.
+
+route_d20_full: uncapped, eight threads
+---------------------------------------
+
+Started at commit e2e2ee3 with ``make gds``. The stage meant to route at 14
+threads, but ``-threads`` on the command line came from ``NUM_THREADS`` (8),
+so the router ran at eight. Commit c46da81 passes the routing stages' own
+count (14) to ``-threads`` and caps the router's iterations.
+
+::
+
+   [INFO DRT-0267] cpu time = 01:23:37, elapsed time = 00:10:33    (pin access)
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 39953 violations.
+       elapsed time = 01:22:05, memory = 28811.44 (MB).
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 50021 violations.
+       Completing 40% with 39329 violations.
+       elapsed time = 00:53:11, memory = 31858.55 (MB).
+
+Iteration 1 was on course for over two hours, and every later iteration
+reroutes around the markers left, so the whole route would not have ended in
+time for the sign-off run of this pass. It was stopped in iteration 1. No
+violation report was written: the router writes one every fifth iteration
+in that run.
+
+The violations at the end of iteration 0, by layer (the router's table):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 50021.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    699      0    392      0     32      0     20      0
+   EOL                  0   2939      0    772      0    483      0     32      0     10      0      0
+   Metal Spacing      629   1352      0   3191      0   1124      0    195      0     66      0      2
+   Recheck             17   5134      0   3412      0   1179      0    288      0     36      0      2
+   Rect Only            0      0      0      0      0      0      0      3      0      0      0      0
+   Short                0   4965    197   1515     38    976     72    209      9     84      3      1
+   eolKeepOut           0  14787      0   2614      0   2338      0    162      0     42      0      0
+   Total wire length on LAYER M2 = 151957 um.   M3 = 244703   M4 = 195301
+   M5 = 74831   M6 = 65264   M7 = 7097
+
+M2 holds 29,177 of the 50,021 violations (58%), half of them end-of-line
+keep-outs, and M2 to M4 hold 91%. The 14-thread run of the capped stage
+below gave the same table for iteration 0.
+
+Diagnosis: global route filled M2 and M3 (55% and 47%) and left M5 to M7
+nearly empty (19%, 23%, 2%), with the kit's flat 25% adjustment on every
+layer. Fix for the next pass, not yet run: higher global-route adjustments on M2 and M3 than
+above, so that the guides use the upper layers, judged by global route
+before a detailed route.
