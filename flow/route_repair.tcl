@@ -97,28 +97,26 @@ while {$rounds < 50} {
 }
 puts "swapped $swapped cells to SLVT in $rounds rounds"
 
-# REPAIR WITH NEW WIRES
-# What still fails goes to the resizer: setup by sizing and buffering, hold
-# by delay buffers at the fast corner. Only the nets whose pins it adds,
-# resizes or moves lose their wires and are routed again; every other net
-# keeps its detailed route.
+# HOLD WITH NEW WIRES
+# What still fails hold at the fast corner gets delay buffers from the
+# resizer. Only the nets whose pins it adds, resizes or moves lose their
+# wires and are routed again; every other net keeps its detailed route.
+# Setup that the swaps leave is not repaired here: the resizer's setup
+# repair crashed on this routed database (signal 11 in its unbuffer move,
+# after RSZ-0075 makeBufferedNet failures; runs/route_d20.rst), so what is
+# left stands in the reports and the sign-off run.
 set setup_wns [sta::worst_slack -max -scene $setup_corner]
 set hold_wns [sta::worst_slack -min -scene $hold_corner]
 puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s" $setup_wns $setup_corner \
   $hold_wns $hold_corner]
 set rerouted 0
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$hold_wns < 0} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
-  if {$setup_wns < 0} {
-    repair_timing -setup -skip_last_gasp -max_iterations 200
-  }
-  if {[sta::worst_slack -min -scene $hold_corner] < 0} {
-    repair_timing -hold -hold_margin 2
-  }
+  repair_timing -hold -hold_margin 2
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
