@@ -29,11 +29,15 @@ foreach net [$block getNets] {
 puts "renamed $renamed nets"
 
 # FILL
-# Decap cells first, then fillers, in the main threshold voltage. Fill has
-# pins only for the supplies, which the rails join by abutment.
+# Decap cells first, then fillers, in each threshold voltage that the block
+# uses: the filler placer fills each gap with the flavour of its neighbours,
+# and stops (DPL-0050) where it has none of that flavour. Fill has pins only
+# for the supplies, which the rails join by abutment.
 set fill_cells {}
-foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${base}_ASAP7_75t_[vt_cell_suffix $vt_main]
+foreach vt [lsort -unique [concat $vt_main $vt_repair]] {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_[vt_cell_suffix $vt]
+  }
 }
 filler_placement $fill_cells
 
