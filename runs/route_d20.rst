@@ -56,3 +56,65 @@ nearly empty (19%, 23%, 2%), with the kit's flat 25% adjustment on every
 layer. Fix for the next pass, not yet run: higher global-route adjustments on M2 and M3 than
 above, so that the guides use the upper layers, judged by global route
 before a detailed route.
+
+route_d20: capped at iteration 0, fourteen threads
+--------------------------------------------------
+
+Commit 82f1b10 and on (``ROUTE_END_ITERATION`` 0, ``ROUTE_THREADS`` 14).
+Pin access, guides and iteration 0 took 3,416 s; iteration 0 itself
+50:22 at fourteen threads against 82:13 at eight. It left the same 50,021
+violations as the uncapped run (table above), and no antenna violation by
+the kit's rules, which state none. The routed database keeps them; the
+routing check reports them.
+
+Repair on the routed wires (flow/route_repair.tcl)
+--------------------------------------------------
+
+Extraction with the kit's rules (87,258 nets), read at both corners:
+
+::
+
+   before repair:
+   setup WNS slow     -72.2 ps
+   setup TNS slow   -2148.5 ps
+   hold WNS  fast       1.8 ps
+   hold TNS  fast       0.0 ps
+   setup round 1: 103 failing endpoints, 369 cells swapped to SLVT
+   ...
+   setup round 17: 28 failing endpoints, 0 cells swapped to SLVT
+   swapped 602 cells to SLVT in 17 rounds
+   after repair:
+   setup WNS slow     -33.3 ps
+   setup TNS slow    -480.0 ps
+   hold WNS  fast       1.8 ps
+
+Global route had estimated -15.4 ps; the routed wires read 56.8 ps worse.
+The two worst path families:
+
+- ``u_completion_unit.completion_tag[*]_reg`` to ``dropped[*]`` and
+  ``checked_accept[*]`` (-72.2 ps before the swaps): the tag register drives
+  32 loads through two BUFx2 fanout buffers, whose output slews are 272 and
+  240 ps on the routed wires, and the launch clock arrives 35 ps after the
+  capture clock (280.4 against 244.9 ps).
+- ``g_channel[2]...refresh_issue_reg`` to ``u_window.hit[*]`` (-60.9 ps):
+  the launch clock arrives 42 ps after the capture clock (290.6 against
+  248.2 ps), and one OA22x2 behind a 32-load fanout buffer takes 173.6 ps
+  at 0.5 fF of pin load, the delay of a long routed wire.
+
+The first attempt at this stage also ran the resizer's setup repair after
+the swaps, under incremental global route. It crashed:
+
+::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _087521_/Y
+   [WARNING RSZ-0075] makeBufferedNet failed for driver fanout2044/Y
+   Signal 11 received
+    6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+    7# rsz::RepairSetup::repairEndpoint(sta::Pin*, sta::Delay, float)
+
+The stage now repairs setup by the swaps alone and the resizer is kept for
+hold, which needed none. Fixes for the next pass, not yet run: the
+completion tag's fanout as a tree of strong buffers or duplicated
+registers before routing; the two late launch clocks in the skew trim;
+and a route with fewer violations (global-route adjustments above), whose
+wires detour less.
