@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run below used ``NUM_THREADS`` 8 unless noted, the SS corner for setup
-and the FF corner for hold, and placement parasitics. The clock is ideal up
-to placement and propagated from cts_d20 on. Overflow is the global placer's routing overflow estimate; no run
-has reached detailed routing, so there is no DRC count yet. The
+and the FF corner for hold, and placement parasitics up to cts_d20,
+global-route parasitics for grt_d20 and wires extracted with the kit's rules
+for route_d20. The clock is ideal up to placement and propagated from
+cts_d20 on. Overflow is the global placer's routing overflow estimate; DRC is
+the detailed router's violation count. The
 place_d20_loop and place_d20_split runs also ran global routing as a
 congestion estimate. place_d20_split is the same RTL as place_d20_loop, run
 with 8 threads through the split global-placement stage. Its WNS is 2.4 ps
@@ -25,6 +27,16 @@ standard-cell area without macros.
      - overflow
      - DRC
      - cell area (um2)
+   * - route_d20
+     - 82f1b10 (route), 9079e0f (repair, fill, GDS)
+     - 20
+     - detailed route capped at iteration 0 (14 threads), 602 SLVT swaps, fill, GDS
+     - -33.3 (-72.2 before the swaps)
+     - -480 (-2,149 before)
+     - +1.8
+     - global route 0
+     - 50,021
+     - 22,641 with fill and taps (cells, fill and macros cover 97.0% of the core)
    * - place_d16
      - f58e154
      - 16
@@ -110,6 +122,11 @@ Records:
   spare gates.
 - ``cts.png``: the block after the clock tree (cts_d20).
 - ``grt_d20.txt``: report excerpts of the grt_d20 run.
+- ``route_d20.rst``: the stopped uncapped route, the capped route and the
+  repair on its routed wires, with the crash that shaped the repair stage.
+- ``route.png``: the routed and filled block of route_d20, drawn by the fill
+  stage (``flow/final.tcl``, save_image) and scaled down with ImageMagick
+  ``convert -resize 1400x1400 -colors 128``.
 - ``signoff_trial.rst``: sign-off trials on the spare-gate database and the
   fixes they led to.
 - ``mutants.rst``: the surviving mutants and the tests that now catch them.
