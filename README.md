@@ -8,18 +8,18 @@ per-bank refresh, and returns responses to each port in order through four
 64x64 reorder macros. It is one flat ASAP7 block at 900 MHz (1111 ps) with
 full scan.
 
-![block after the clock tree](runs/cts.png)
+![routed and filled block, run route_d20](runs/route.png)
 
-**Status: not signed off.** The block goes through clock tree synthesis,
-spare gates, routing, fill and GDS by `make gds`. The first pass has reached
-detailed routing. The routed database, the GDS and the first whole sign-off
-run are still open (see `signoff/pending`). Trial runs of `signoff` on the
-spare-gate database pass size, structure, crossings, gatesim, equiv, rtl,
-placement, macros and grid.
+**Status: not signed off.** The first pass has run through every stage to
+GDS (run route_d20): clock tree, spare gates, global route, detailed route
+capped at the router's iteration 0, repair on the routed wires, fill and
+GDS. The capped route leaves 50,021 router violations, and setup misses by
+33.3 ps at SS. Open items stand in `signoff/pending`; `runs/route_d20.rst`
+gives the diagnosis and the fixes planned for the next pass.
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`) and commit. Figures before
+Figures name their run (see `runs/runs.rst`) and commit. Routed figures of route_d20 come from the repair stage's own extraction with the kit's rules. Figures before
 routing use placement parasitics. Figures through the register-file macros
 rest on their typical-only models and are estimates.
 
@@ -27,14 +27,14 @@ rest on their typical-only models and are estimates.
 |---|---|---|---|
 | sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, ef3558d |
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
-| setup at SS, 1111 ps | slack not negative | -15.4 ps, TNS -40 ps, on global-route parasitics (open) | grt_d20, 340b365 |
-| hold at FF | slack not negative | +8.2 ps on global-route parasitics (routed figure open) | grt_d20, 340b365 |
+| setup at SS, 1111 ps | slack not negative | -33.3 ps, TNS -480 ps, 28 endpoints, on extracted routed wires (open) | route_d20, 9079e0f |
+| hold at FF | slack not negative | +1.8 ps on extracted routed wires | route_d20, 9079e0f |
 | clock insertion | at most 350 ps | 310.6 ps at SS, 205.7 ps at FF, flow estimate (routed figure open) | cts_d20, fa1dbaa |
 | clock skew | within 80 ps | 70.7 ps at SS, 54.0 ps at FF, flow estimate (routed figure open) | cts_d20, fa1dbaa |
 | cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized; 90,762 at global route, 3,338 taps included | grt_d20, 340b365 |
 | starting utilization | 54% | 54.1% planned, 53.5% placed, 59.4% at global route | place_d20_loop; grt_d20 |
 | SLVT share | at most 32% of cells | 5.2% (4,438 of 85,706) | `scripts/vt_share.py` on cts_d20 |
-| routing layers | signals M1 to M7 | global route on M2 to M7 without overflow (detailed route open) | grt_d20, 340b365 |
+| routing layers | signals M1 to M7 | detailed route on M2 to M7, 50,021 router violations after iteration 0 (open) | route_d20, 82f1b10 |
 | static IR drop | at most 3% per rail | not run (open) | |
 | port budgets, exceptions | the specification's | `signoff --early` passes sdc, constrained, exceptions | CI, 2291137 |
 | scan | 16 chains, full scan | 16 chains of 891 to 892 flops; shift simulation passed on a scratch stitch | place_d20_loop; `scripts/scan_shift_sim.py` |
@@ -77,7 +77,7 @@ The build folder is `build/`; a link to a cache folder is fine.
 |---|---|
 | `make ci` | the test command: function checks, flow to global placement, early constraint check, floorplan check |
 | `make place` | synthesis, floorplan and placement with timing repair |
-| `make gds` | on to the clock tree, spare gates, routing, fill and the GDS |
+| `make gds` | on to the clock tree, spare gates, routing, repair on the routed wires, fill and the GDS |
 | `make views` | hand-off views: abstract LEF, netlist, SPEF, SDC for each mode, Liberty for each corner |
 | `make signoff` | rebuilds to GDS and the views, runs `signoff run` whole and the own checks on the final layout |
 | `make model` | the Murphi models |
