@@ -379,3 +379,12 @@ Reference model
 The Python reference model in ``model/`` computes, from a list of flits, the
 command that each flit becomes on its channel and the response sequence of
 each port, which the testbench compares with what it sees.
+
+Status
+------
+
+The RTL that implements this specification is frozen at commit ef3558d,
+after the first full pass through layout and sign-off. A change to the
+behaviour stated here, or to the RTL, needs a reason from a report, a review
+or a failing test. The refresh-postponement change is the one functional
+change planned after freeze, as an ECO on the routed base.

@@ -42,8 +42,15 @@ rest on their typical-only models and are estimates.
 | function | bench, coverage, mutants | pass; mutants 30 of 30 and 20 of 20 on the default draw | signoff `mutants`, 5057484 |
 | ECO | at most 400 cells | trial +864 cells whole-netlist, about 317 to 373 for the change logic; 434 spare gates placed (open) | `runs/eco_trial.rst`; cts_d20 |
 
-Open items stand in `signoff/pending`. The RTL is not frozen yet: the
-routed database and the first whole sign-off run come first.
+Open items stand in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit ef3558d ("Take the refresh cycle
+off the end of the scheduler loop"), the last change to `rtl/`. The first
+full pass (route_d20) and its whole sign-off run in both modes called for no
+further RTL change: its misses are in the layout (fanout buffering, clock
+arrival at two register groups, the capped route's detours and the grid over
+the macros; `runs/route_d20.rst`). From here an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
 
