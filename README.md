@@ -29,13 +29,13 @@ rest on their typical-only models and are estimates.
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
 | setup at SS, 1111 ps | slack not negative | -33.3 ps, TNS -480 ps, 28 endpoints, on extracted routed wires (open) | route_d20, 9079e0f |
 | hold at FF | slack not negative | +1.8 ps on extracted routed wires | route_d20, 9079e0f |
-| clock insertion | at most 350 ps | 310.6 ps at SS, 205.7 ps at FF, flow estimate (routed figure open) | cts_d20, fa1dbaa |
-| clock skew | within 80 ps | 70.7 ps at SS, 54.0 ps at FF, flow estimate (routed figure open) | cts_d20, fa1dbaa |
+| clock insertion | at most 350 ps | 308.0 ps at SS, 241.7 ps at TT, 210.0 ps at FF in `func`, routed and extracted; `shift` not measured (open) | `make check-clock` on route_d20, 9079e0f |
+| clock skew | within 80 ps | 50.6 ps at SS, 48.8 ps at TT, 52.0 ps at FF in `func`, 14,275 sinks with the 16 macro clock pins; clock-pin slew at most 53.1 ps at TT | `make check-clock` on route_d20, 9079e0f |
 | cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized; 90,762 at global route, 3,338 taps included | grt_d20, 340b365 |
 | starting utilization | 54% | 54.1% planned, 53.5% placed, 59.4% at global route | place_d20_loop; grt_d20 |
 | SLVT share | at most 32% of cells | 5.2% (4,438 of 85,706) | `scripts/vt_share.py` on cts_d20 |
 | routing layers | signals M1 to M7 | detailed route on M2 to M7, 50,021 router violations after iteration 0 (open) | route_d20, 82f1b10 |
-| static IR drop | at most 3% per rail | not run (open) | |
+| static IR drop | at most 3% per rail | 3.85% on VDD, 4.11% on VSS, worst at the register-file macros; estimate (open) | signoff `ir` on route_d20, 9079e0f |
 | port budgets, exceptions | the specification's | `signoff --early` passes sdc, constrained, exceptions | CI, 2291137 |
 | scan | 16 chains, full scan | 16 chains of 891 to 892 flops; shift simulation passed on a scratch stitch | place_d20_loop; `scripts/scan_shift_sim.py` |
 | reset | no control output unknown after reset | 0 of 668 output bits unknown | `scripts/reset_x_sim.py` on the synthesized netlist |
