@@ -33,12 +33,12 @@ rest on their typical-only models and are estimates.
 | clock skew | within 80 ps | 50.6 ps at SS, 48.8 ps at TT, 52.0 ps at FF in `func`, 14,275 sinks with the 16 macro clock pins; clock-pin slew at most 53.1 ps at TT | `make check-clock` on route_d20, 9079e0f |
 | cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized; 90,762 at global route, 3,338 taps included | grt_d20, 340b365 |
 | starting utilization | 54% | 54.1% planned, 53.5% placed, 59.4% at global route | place_d20_loop; grt_d20 |
-| SLVT share | at most 32% of cells | 5.2% (4,438 of 85,706) | `scripts/vt_share.py` on cts_d20 |
+| SLVT share | at most 32% of cells | 7.8% of 87,424 cells (tap, fill and decap not counted) | `make check-vt` on route_d20, 9079e0f |
 | routing layers | signals M1 to M7 | detailed route on M2 to M7, 50,021 router violations after iteration 0 (open) | route_d20, 82f1b10 |
 | static IR drop | at most 3% per rail | 3.85% on VDD, 4.11% on VSS, worst at the register-file macros; estimate (open) | signoff `ir` on route_d20, 9079e0f |
 | port budgets, exceptions | the specification's | `signoff --early` passes sdc, constrained, exceptions | CI, 2291137 |
-| scan | 16 chains, full scan | 16 chains of 891 to 892 flops; shift simulation passed on a scratch stitch | place_d20_loop; `scripts/scan_shift_sim.py` |
-| reset | no control output unknown after reset | 0 of 668 output bits unknown | `scripts/reset_x_sim.py` on the synthesized netlist |
+| scan | 16 chains, full scan | 16 chains of 891 to 892 flops, every chain shifted its patterns on the final database | `make check-scan` on route_d20, 9079e0f |
+| reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x` on route_d20, 9079e0f |
 | function | bench, coverage, mutants | pass; mutants 30 of 30 and 20 of 20 on the default draw | signoff `mutants`, 5057484 |
 | ECO | at most 400 cells | trial +864 cells whole-netlist, about 317 to 373 for the change logic; 434 spare gates placed (open) | `runs/eco_trial.rst`; cts_d20 |
 
