@@ -118,3 +118,24 @@ completion tag's fanout as a tree of strong buffers or duplicated
 registers before routing; the two late launch clocks in the skew trim;
 and a route with fewer violations (global-route adjustments above), whose
 wires detour less.
+
+Sign-off on the routed block
+----------------------------
+
+The whole run at commit 9079e0f (``runs/signoff_route_d20.txt``) read the
+routed wires with its own extraction: setup -33.7 ps at SS in ``func``
+(against -33.3 ps from the repair stage's extraction), hold +2.0 ps at FF,
+clock skew 38.3 ps, 37,697 violations by its router check, 770 DRC markers
+in the 55 windows drawn, 2,498 shorts in the GDS trace, 2,934 pins over the
+slew limit at SS, and a static drop of 3.85% on VDD and 4.11% on VSS at the
+register-file macros (an estimate, on the macros' stated power). The slew
+misses lie behind fanout buffers on detoured wires, and the shorts and DRC
+markers at the router's open violations; both follow the capped route. The
+drop peaks over the macros, where the grid reaches the macros' M4 stripes
+only through M5 straps: a denser strap pitch over them is the fix for the
+next pass, not yet run.
+
+make check-clock on the final database: insertion 308.0 ps at SS and skew
+50.6 ps in ``func``; in ``shift`` it fails, because OpenSTA gives the 9,496
+sinks behind clock gates no arrival while ``scan_en`` holds the gates' test
+enable at 1. The own check needs another way to time that mode.

@@ -124,6 +124,10 @@ Records:
 - ``grt_d20.txt``: report excerpts of the grt_d20 run.
 - ``route_d20.rst``: the stopped uncapped route, the capped route and the
   repair on its routed wires, with the crash that shaped the repair stage.
+- ``signoff_route_d20.txt``: the verdicts, failing items and main figures of
+  the whole sign-off run on route_d20.
+- ``worst_paths_route_d20.txt``: the worst setup and hold paths of that run
+  in each mode and corner.
 - ``route.png``: the routed and filled block of route_d20, drawn by the fill
   stage (``flow/final.tcl``, save_image) and scaled down with ImageMagick
   ``convert -resize 1400x1400 -colors 128``.

@@ -13,8 +13,13 @@ full scan.
 **Status: not signed off.** The first pass has run through every stage to
 GDS (run route_d20): clock tree, spare gates, global route, detailed route
 capped at the router's iteration 0, repair on the routed wires, fill and
-GDS. The capped route leaves 50,021 router violations, and setup misses by
-33.3 ps at SS. Open items stand in `signoff/pending`; `runs/route_d20.rst`
+GDS. `signoff run` ran whole on it in both modes (68 minutes;
+`runs/signoff_route_d20.txt`): lock, design, bench, coverage, mutants,
+size, placement, macros, grid, structure, crossings, equiv, rtl, gatesim,
+parasitics, corners, power, clocks, sdc, constrained, exceptions and goals
+pass; routing, drc and lvs fail on the capped route's 37,697 violations,
+slack on setup (-33.7 ps at SS), electrical on slew and ir on drop (3.85%
+and 4.11%). Open items stand in `signoff/pending`; `runs/route_d20.rst`
 gives the diagnosis and the fixes planned for the next pass.
 
 ## Targets and results
@@ -27,16 +32,17 @@ rest on their typical-only models and are estimates.
 |---|---|---|---|
 | sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, ef3558d |
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
-| setup at SS, 1111 ps | slack not negative | -33.3 ps, TNS -480 ps, 28 endpoints, on extracted routed wires (open) | route_d20, 9079e0f |
-| hold at FF | slack not negative | +1.8 ps on extracted routed wires | route_d20, 9079e0f |
+| setup at SS, 1111 ps | slack not negative | -33.7 ps in `func`, 28 of 29,670 endpoints, TNS -487 ps (open); `shift` +1002 ps | signoff `slack` on route_d20, 9079e0f |
+| hold at FF | slack not negative | +2.0 ps in both modes | signoff `slack` on route_d20, 9079e0f |
 | clock insertion | at most 350 ps | 308.0 ps at SS, 241.7 ps at TT, 210.0 ps at FF in `func`, routed and extracted; `shift` not measured (open) | `make check-clock` on route_d20, 9079e0f |
 | clock skew | within 80 ps | 50.6 ps at SS, 48.8 ps at TT, 52.0 ps at FF in `func`, 14,275 sinks with the 16 macro clock pins; clock-pin slew at most 53.1 ps at TT | `make check-clock` on route_d20, 9079e0f |
-| cells | about 50,000 planned, ceiling 100,000 | 74,717 synthesized; 90,762 at global route, 3,338 taps included | grt_d20, 340b365 |
+| cells | about 50,000 planned, ceiling 100,000 | 74,431 synthesized; 87,424 placed on route_d20 without taps, fill and decap (66,738 logic cells, 14,259 registers) | signoff `size`, `placement` on route_d20, 9079e0f |
 | starting utilization | 54% | 54.1% planned, 53.5% placed, 59.4% at global route | place_d20_loop; grt_d20 |
 | SLVT share | at most 32% of cells | 7.8% of 87,424 cells (tap, fill and decap not counted) | `make check-vt` on route_d20, 9079e0f |
-| routing layers | signals M1 to M7 | detailed route on M2 to M7, 50,021 router violations after iteration 0 (open) | route_d20, 82f1b10 |
+| routing layers | signals M1 to M7 | M2 to M7; sign-off's checker finds 37,697 violations of the route capped at iteration 0 (open) | signoff `routing` on route_d20, 82f1b10 |
+| power | no limit | 78.1 mW on the bench's workload at 900 MHz, 48.5 mW of it the macros' stated figures; estimate | signoff `power` on route_d20, 9079e0f |
 | static IR drop | at most 3% per rail | 3.85% on VDD, 4.11% on VSS, worst at the register-file macros; estimate (open) | signoff `ir` on route_d20, 9079e0f |
-| port budgets, exceptions | the specification's | `signoff --early` passes sdc, constrained, exceptions | CI, 2291137 |
+| port budgets, exceptions, clocks | the specification's | sdc, constrained, exceptions and clocks pass in both modes (sign-off's clock skew 38.3 ps, port-register skew 24.6 ps, clock-pin slew 53.1 ps) | signoff whole run on route_d20, 9079e0f |
 | scan | 16 chains, full scan | 16 chains of 891 to 892 flops, every chain shifted its patterns on the final database | `make check-scan` on route_d20, 9079e0f |
 | reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x` on route_d20, 9079e0f |
 | function | bench, coverage, mutants | pass; mutants 30 of 30 and 20 of 20 on the default draw | signoff `mutants`, 5057484 |
