@@ -17,7 +17,7 @@ set_kit_rc
 # The router follows the global guides on M2 to M7. ROUTE_END_ITERATION is
 # the last optimization iteration that it runs (0 runs iteration 0 alone).
 # At this size, uncapped at eight threads, iteration 0 took 82 minutes and
-# left 39,953 violations, and iteration 1 was on course for over two hours
+# left 50,021 violations, and iteration 1 was on course for over two hours
 # (runs/route_d20.rst). A capped route leaves violations, which the routing
 # check reports; the router's report goes to drc.rpt.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
