@@ -8,6 +8,31 @@ set ::clock_tree_built 1
 read_flow_sdc
 read_spef $::env(CLOCK_SPEF)
 
+# SHIFT MODE
+# Shift mode holds scan_en at 1, and scan_en drives the test enable (SE) of
+# every clock gate, which is then open. OpenSTA passes no rising edge through
+# a clock gate whose enable is held constant, so the registers behind the
+# gates would get no arrival. In this mode the case on scan_en is therefore
+# moved from the port to the scan enables of the registers: the clock gates'
+# test enables are left free, as in the functional mode, and the tree, its
+# cells and its wires are timed as they are. Any other register input that
+# scan_en reaches keeps no case, which changes no clock arrival.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set held {}
+  foreach pin [sta::all_registers -data_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "SE" && ![string match ICG* [get_property $inst ref_name]]} {
+      lappend held $pin
+    }
+  }
+  if {[llength $held] == 0} {
+    error "shift mode: no register scan enable found"
+  }
+  set_case_analysis 1 $held
+  puts "shift mode: case 1 moved from scan_en to [llength $held] register scan enables"
+}
+
 # SINKS
 # Clock gates belong to the tree and are no sinks.
 set sinks {}
