@@ -3,9 +3,9 @@ STAMPS := $(KIGOMA_BUILD)/stamps
 LOGS := $(KIGOMA_BUILD)/logs
 NUM_THREADS ?= 8
 # Detailed routing runs alone and scales with threads, so its stages have a
-# pinned count of their own, and a cap on the router's iterations.
+# pinned count of their own, and the router's last iteration (-1: to the end).
 ROUTE_THREADS ?= 14
-ROUTE_END_ITERATION ?= 0
+ROUTE_END_ITERATION ?= -1
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SDC_FILES := constraints/clocks.sdc constraints/io.sdc constraints/scan.sdc

@@ -16,9 +16,19 @@ set hold_margin_ps 10
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and the clock on M4 to M7; M8 and M9 carry the grid
-# only. Every routing layer keeps the kit's 25% adjustment.
+# only. With the kit's flat 25% adjustment (route_d20) the guides filled M2
+# and M3 (55% and 47% used) and left M7 at 2%, and 91% of the detailed
+# router's violations lay on M2 to M4, most at the cells' pins on M2. The
+# adjustments below keep 60% of M2 and 45% of M3 free. Tried on the placed
+# database of route_d20 (global route alone): M2 60.6%, M3 52.1%, M4 51.6%,
+# M7 6.5% of the reduced capacity, no overflow, wire length 902,628 um
+# (+0.8%). With 0.7 on M2 and 0.55 on M3 the global router was still
+# removing overflow in its eighth extra iteration when it was stopped, and
+# 0.5 and 0.35 left 233,283 of demand on M2 against 178,198.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set start [clock seconds]
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
@@ -30,9 +40,13 @@ puts "global route took [expr {[clock seconds] - $start}] s"
 # capped here, because each of its iterations recomputes the whole design's
 # required times (about 1.5 s at this size, and the tree stage's repair took
 # 82 minutes). What is left goes to the repair on the routed database.
+# Slew is repaired with a margin: on route_d20, repaired to the limit here,
+# the detailed route left 2,934 pins over the 0.32 ns limit at SS, on wires
+# longer than the guides.
+set slew_margin_percent 15
 set start [clock seconds]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

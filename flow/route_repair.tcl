@@ -69,53 +69,62 @@ proc data_cells {end} {
   return [dict values $cells]
 }
 
-set swapped 0
-set rounds 0
-while {$rounds < 50} {
-  incr rounds
-  set ends [find_timing_paths -path_delay max -scenes $setup_corner -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max 0]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set this_round 0
-  foreach end $ends {
-    foreach inst [data_cells $end] {
-      set twin [slvt_twin [$inst getMaster]]
-      if {$twin eq "NULL" || [$inst isDoNotTouch]} {
-        continue
+proc swap_failing_paths {label} {
+  set swapped 0
+  set rounds 0
+  while {$rounds < 50} {
+    incr rounds
+    set ends [find_timing_paths -path_delay max -scenes $::setup_corner -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max 0]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set this_round 0
+    foreach end $ends {
+      foreach inst [data_cells $end] {
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin eq "NULL" || [$inst isDoNotTouch]} {
+          continue
+        }
+        $inst swapMaster $twin
+        incr this_round
       }
-      $inst swapMaster $twin
-      incr this_round
+    }
+    puts "$label setup round $rounds: [llength $ends] failing endpoints, $this_round cells swapped to SLVT"
+    incr swapped $this_round
+    if {$this_round == 0} {
+      break
     }
   }
-  puts "setup round $rounds: [llength $ends] failing endpoints, $this_round cells swapped to SLVT"
-  incr swapped $this_round
-  if {$this_round == 0} {
-    break
-  }
+  puts "$label: swapped $swapped cells to SLVT in $rounds rounds"
+  return [list $swapped $rounds]
 }
-puts "swapped $swapped cells to SLVT in $rounds rounds"
+lassign [swap_failing_paths "first swaps"] swapped rounds
 
-# HOLD WITH NEW WIRES
-# What still fails hold at the fast corner gets delay buffers from the
-# resizer. Only the nets whose pins it adds, resizes or moves lose their
-# wires and are routed again; every other net keeps its detailed route.
-# Setup that the swaps leave is not repaired here: the resizer's setup
-# repair crashed on this routed database (signal 11 in its unbuffer move,
-# after RSZ-0075 makeBufferedNet failures; runs/route_d20.rst), so what is
-# left stands in the reports and the sign-off run.
+# REPAIR WITH NEW WIRES
+# What the swaps leave goes to the resizer: slew and capacitance, then setup
+# without its buffer-removal move, then hold at the fast corner. Its setup
+# repair crashed on the routed database of route_d20 inside the unbuffer move
+# (signal 11 after RSZ-0075 makeBufferedNet failures; runs/route_d20.rst),
+# which -skip_buffer_removal leaves out. Only the nets whose pins it adds,
+# resizes or moves lose their wires and are routed again; every other net
+# keeps its detailed route.
 set setup_wns [sta::worst_slack -max -scene $setup_corner]
 set hold_wns [sta::worst_slack -min -scene $hold_corner]
-puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s" $setup_wns $setup_corner \
-  $hold_wns $hold_corner]
+set slew_pins [sta::max_slew_violation_count]
+puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s, %d pins over their slew limit" \
+  $setup_wns $setup_corner $hold_wns $hold_corner $slew_pins]
 set rerouted 0
-if {$hold_wns < 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+  repair_design
+  if {$setup_wns < 0} {
+    repair_timing -setup -skip_buffer_removal -skip_last_gasp -max_iterations 200
+  }
   repair_timing -hold -hold_margin 2
   detailed_placement
   set touched {}
@@ -142,14 +151,19 @@ if {$hold_wns < 0} {
   global_route -end_incremental
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION)
+  write_db $build/5_2_rerouted.odb
+
+  # The new wires are extracted, and the paths that they leave failing get
+  # SLVT twins once more.
+  extract_routed $build/5_2_rerouted.odb rerouted
+  lassign [swap_failing_paths "second swaps"] swapped_again rounds_again
+  incr swapped $swapped_again
+  incr rounds $rounds_again
 }
 
 check_antennas -report_file $reports/antennas.rpt
 check_placement -verbose
 write_db $build/5_2_repair.odb
-if {$rerouted > 0} {
-  extract_routed $build/5_2_repair.odb repaired
-}
 
 # REPORTS
 puts "after repair:"
