@@ -136,6 +136,20 @@ only through M5 straps: a denser strap pitch over them is the fix for the
 next pass, not yet run.
 
 make check-clock on the final database: insertion 308.0 ps at SS and skew
-50.6 ps in ``func``; in ``shift`` it fails, because OpenSTA gives the 9,496
-sinks behind clock gates no arrival while ``scan_en`` holds the gates' test
-enable at 1. The own check needs another way to time that mode.
+50.6 ps in ``func``; in ``shift`` it failed at first, because OpenSTA gives
+the 9,496 sinks behind clock gates no arrival while ``scan_en`` holds the
+gates' test enable at 1. From 06f85b5 the check times shift mode with the
+case moved from ``scan_en`` to the 14,259 registers' scan enables, so that
+the gates stay free; run again on this database, both modes read the same
+figures at every corner:
+
+::
+
+   corner   mode    sinks   min ps   max ps  skew ps macro min macro max  slew ps
+   fast     func    14275    158.0    210.0     52.0     158.0     181.1     53.3
+   fast     shift   14275    158.0    210.0     52.0     158.0     181.1     53.3
+   slow     func    14275    257.4    308.0     50.6     257.4     289.8     63.9
+   slow     shift   14275    257.4    308.0     50.6     257.4     289.8     63.9
+   typical  func    14275    193.0    241.7     48.8     193.0     219.5     53.1
+   typical  shift   14275    193.0    241.7     48.8     193.0     219.5     53.1
+   clock_check: PASS: insertion at most 350 ps and skew within 80 ps at every corner and mode

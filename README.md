@@ -34,8 +34,8 @@ rest on their typical-only models and are estimates.
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
 | setup at SS, 1111 ps | slack not negative | -33.7 ps in `func`, 28 of 29,670 endpoints, TNS -487 ps (open); `shift` +1002 ps | signoff `slack` on route_d20, 9079e0f |
 | hold at FF | slack not negative | +2.0 ps in both modes | signoff `slack` on route_d20, 9079e0f |
-| clock insertion | at most 350 ps | 308.0 ps at SS, 241.7 ps at TT, 210.0 ps at FF in `func`, routed and extracted; `shift` not measured (open) | `make check-clock` on route_d20, 9079e0f |
-| clock skew | within 80 ps | 50.6 ps at SS, 48.8 ps at TT, 52.0 ps at FF in `func`, 14,275 sinks with the 16 macro clock pins; clock-pin slew at most 53.1 ps at TT | `make check-clock` on route_d20, 9079e0f |
+| clock insertion | at most 350 ps | 308.0 ps at SS, 241.7 ps at TT, 210.0 ps at FF, equal in `func` and `shift`, routed and extracted | `make check-clock` on route_d20's final database, 06f85b5 |
+| clock skew | within 80 ps | 50.6 ps at SS, 48.8 ps at TT, 52.0 ps at FF in both modes, 14,275 sinks with the 16 macro clock pins; clock-pin slew at most 63.9 ps at SS | `make check-clock` on route_d20's final database, 06f85b5 |
 | cells | about 50,000 planned, ceiling 100,000 | 74,431 synthesized; 87,424 placed on route_d20 without taps, fill and decap (66,738 logic cells, 14,259 registers) | signoff `size`, `placement` on route_d20, 9079e0f |
 | starting utilization | 54% | 54.1% planned, 53.5% placed, 59.4% at global route | place_d20_loop; grt_d20 |
 | SLVT share | at most 32% of cells | 7.8% of 87,424 cells (tap, fill and decap not counted) | `make check-vt` on route_d20, 9079e0f |
