@@ -12,9 +12,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 exists only to join the M6 straps to the M8 mesh, so it stays sparse
-# (VDD and VSS alternate every 10 um) to leave the layer to signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 4.728
+# M7 joins the M6 straps to the M8 mesh. With each rail every 20 um
+# (route_d20) the M6 straps carried the register files' current up to 10 um
+# sideways, and the drop at the macros was 3.85% on VDD and 4.11% on VSS
+# (limit 3%); each rail now comes every 10 um, VDD and VSS alternating every
+# 5 um, which takes about 11% of M7 (signals used 2 to 6% of it).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 4.728
 
 # BUMP MESH
 # The M8 and M9 straps lie under the assumed bump pads: each rail on a 40 um
@@ -53,7 +56,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # MACRO GRID
 # M5 straps cross each register file and land on its M4 supply stripes. They
 # keep at least 1.4 um clear of the pin edge so that pin access on M4 stays
-# open.
+# open. M7 straps over each register file take its current from the M6
+# straps straight up to the M8 mesh.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -63,7 +67,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
   -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 1.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.896 -pitch 2.88 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
