@@ -16,16 +16,20 @@ set_kit_rc
 # DETAILED ROUTE
 # The router follows the global guides on M2 to M7. ROUTE_END_ITERATION is
 # the last optimization iteration that it runs: 0 runs iteration 0 alone,
-# and -1, the router's own default, runs until no violation is left or its
-# last iteration has run. The first pass (route_d20, runs/route_d20.rst) was
+# and a negative value leaves the option out, so that the router runs until
+# no violation is left or its own last iteration has run. The first pass (route_d20, runs/route_d20.rst) was
 # capped at iteration 0, which took 50 minutes at 14 threads and left 50,021
 # violations on guides that filled M2 and M3; the global route now keeps
 # more of M2 and M3 free, and the route runs to the end. The router's report
 # goes to drc.rpt.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set last_iteration {}
+if {$::env(ROUTE_END_ITERATION) >= 0} {
+  set last_iteration [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
 set start [clock seconds]
 detailed_route -output_drc $reports/drc.rpt -save_guide_updates -drc_report_iter_step 1 -verbose 1 \
-  -droute_end_iter $::env(ROUTE_END_ITERATION)
+  {*}$last_iteration
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS AND CONNECTIVITY

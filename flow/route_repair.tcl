@@ -150,7 +150,12 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0} {
   puts "routing $rerouted nets again"
   global_route -end_incremental
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  detailed_route -output_drc $reports/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION)
+  # As in the route stage, a negative ROUTE_END_ITERATION routes to the end.
+  set last_iteration {}
+  if {$::env(ROUTE_END_ITERATION) >= 0} {
+    set last_iteration [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+  }
+  detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$last_iteration
   write_db $build/5_2_rerouted.odb
 
   # The new wires are extracted, and the paths that they leave failing get
