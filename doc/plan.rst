@@ -244,30 +244,37 @@ Clock and scan
 Routing and timing repair
 -------------------------
 
-- Global route on M2 to M7 (the clock on M4 to M7) with the kit's 25%
-  adjustment on every layer, repair of slew, load, setup (capped) and hold
-  on global-route parasitics, then detailed route. M8 and M9 carry the grid
-  only.
+- Global route on M2 to M7 (the clock on M4 to M7) with adjustments of
+  0.6 on M2, 0.45 on M3, 0.25 on M4 and 0.15 above, which keep the cells'
+  pin layer free for pin access; repair of slew (15% margin), load, setup
+  (capped) and hold on global-route parasitics, then detailed route. M8
+  and M9 carry the grid only. The detailed route's last iteration is a
+  setting of its own (``ROUTE_END_ITERATION``); at this size each of the
+  router's iterations takes about an hour at 14 threads.
 - A repair stage on the routed database (``flow/route_repair.tcl``) reads
   the routed wires extracted with the kit's rules, in a session of their
   own because extraction drops the router's patches from the database in
   memory. On each failing setup path it swaps the combinational cells to
   their SLVT twins, which share footprint and pins and need no new wire.
-  What still fails goes to the resizer under incremental global route; only
-  the nets whose pins were added, resized or moved lose their wires and are
-  routed again.
+  What still fails goes to the resizer under incremental global route
+  (slew and load, setup without its buffer-removal move, hold); only the
+  nets whose pins were added, resized or moved lose their wires and are
+  routed again, and the new wires are extracted for a second round of
+  swaps.
 - Fill (decap, then filler) comes after the repair, so that the repair finds
   room.
 
 Power
 -----
 
-M1 and M2 rails, M5 and M6 straps, M7 straps only where they join M6 to M8,
+M1 and M2 rails, M5 and M6 straps, M7 straps with each rail every 10 um,
 and an M8/M9 mesh that carries nothing else. Each macro's M4 supply stripes
-are reached by M5 straps across it. The block is fed at the chip's bumps over
-it: each rail's bumps on a 40 um pitch, VDD offset from VSS by 20 um in both
-axes, each bump modelled by source points along the M9 straps under its 16
-um pad. The integration notes state this bump map as an assumption.
+are reached by M5 straps across it, and M7 straps over each macro take its
+current from M6 up to M8 (``runs/ir_trial.rst``). The block is fed at the
+chip's bumps over it: each rail's bumps on a 40 um pitch, VDD offset from
+VSS by 20 um in both axes, each bump modelled by source points along the M9
+straps under its 16 um pad. The integration notes state this bump map as an
+assumption.
 
 Sizes and margins
 -----------------
