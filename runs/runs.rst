@@ -97,6 +97,26 @@ standard-cell area without macros.
      - global route 0
      - not routed
      - 13,075 (59.4% utilization, 90,762 cells with taps)
+   * - grt2_d20
+     - 2b8b3af
+     - 20
+     - global route of cts_d20's spare-gate database with adjustments 0.6 on M2, 0.45 on M3, 0.25 on M4, 0.15 above; slew repair with 15% margin, setup (capped) and hold repair
+     - -21.8
+     - -55.1
+     - +8.7
+     - global route 0
+     - not routed
+     - 13,264 (60.2% utilization, 91,626 cells with taps)
+   * - place_grid_d20
+     - 3b36fe4
+     - 20
+     - floorplan with the M7 straps of ``runs/ir_trial.rst``, placement, timing repair, global route estimate (8 threads, in a separate build folder)
+     - -21.1
+     - -758
+     - -2.9
+     - global route 0
+     - not routed
+     - 11,541 (53.4% utilization)
    * - global_d20
      - 2291137
      - 20
@@ -131,6 +151,11 @@ Records:
 - ``route.png``: the routed and filled block of route_d20, drawn by the fill
   stage (``flow/final.tcl``, save_image) and scaled down with ImageMagick
   ``convert -resize 1400x1400 -colors 128``.
+- ``ir_trial.rst``: the static-drop trials on route_d20's final database
+  that set the grid from 3b36fe4.
+- ``route2_d20.rst``: the second routing pass from cts_d20's spare-gate
+  database: global route adjustments, the stopped route to the end, the
+  capped route and its repair.
 - ``signoff_trial.rst``: sign-off trials on the spare-gate database and the
   fixes they led to.
 - ``mutants.rst``: the surviving mutants and the tests that now catch them.
