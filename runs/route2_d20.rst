@@ -75,3 +75,53 @@ block (12.4 CPU hours), and each later iteration reroutes about as much;
 a route to the end needs either a route that can stop and resume between
 iterations on a saved database, or fewer violations after iteration 0
 (cell density at the pins on M2).
+
+Detailed route capped at iteration 0 (e4866d7)
+----------------------------------------------
+
+Started at 01:09 UTC with ``ROUTE_END_ITERATION=0``, 14 threads: pin access
+8 minutes, iteration 0 61 minutes (``detailed route took 3687 s``), 34,947
+violations as in the stopped run, ``5_route.odb`` written at 02:13.
+
+Repair on the routed wires (e4866d7): stopped
+---------------------------------------------
+
+::
+
+   before repair:
+   setup WNS slow     -55.8 ps
+   setup TNS slow    -408.5 ps
+   hold WNS  fast      -0.0 ps
+   first swaps setup round 1: 29 failing endpoints, 97 cells swapped to SLVT
+   ...
+   first swaps: swapped 166 cells to SLVT in 7 rounds
+   after the swaps: setup -12.8 ps at slow, hold -0.0 ps at fast, 326 pins over their slew limit
+   [INFO RSZ-0034] Found 31 slew violations.
+   [INFO RSZ-0038] Inserted 46 buffers in 31 nets.
+          0* | ... |  -12.751 |  -132492.5 |      -21.9 |      3 | _130607_/ENA
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _071525_/Y
+       final | ... |   -2.587 |  -132437.5 |       -2.6 |      1 | _130607_/ENA
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   routing 928 nets again
+   ...
+   [ERROR DRT-1231] Pin u_completion_unit.slot_done\[124\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin g_ingress\[5\].g_plain.u_ingress_port.write_pointer\[1\]_reg/D does not have access point
+   Error: route_repair.tcl, 167 DRT-1231
+
+On the extracted wires of this route, setup read -55.8 ps (TNS -408.5 ps)
+before any repair, against -72.2 ps (TNS -2,149 ps) on route_d20, and
+-12.8 ps after 166 SLVT swaps (route_d20: -33.3 ps after 602). The
+resizer's setup repair without buffer removal ran without a crash and
+estimated -2.6 ps on one clock-gate enable, and hold needed 4 buffers.
+These figures were read before the touched nets were routed again, so they
+are estimates until the stage completes. The incremental detailed route of
+the 928 touched nets stopped 20 minutes in with DRT-1231 on two register
+data pins that lost their access points; it also ran iteration 0 over the
+whole block again (29 GB at 20%), at the cost of a full route. No
+``5_2_repair.odb``, final database or GDS was written by this pass; the
+build's final database and the sign-off figures remain route_d20's.
+
+Fixes for the next start of this stage, not yet run: destroy the wires of
+the nets on pins that report DRT-1231 as well and route again, and bound
+the reroute to the touched region. The route itself, at about an hour an
+iteration, needs a resumable stage to run to the end (see above).

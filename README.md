@@ -20,7 +20,15 @@ parasitics, corners, power, clocks, sdc, constrained, exceptions and goals
 pass; routing, drc and lvs fail on the capped route's 37,697 violations,
 slack on setup (-33.7 ps at SS), electrical on slew and ir on drop (3.85%
 and 4.11%). Open items stand in `signoff/pending`; `runs/route_d20.rst`
-gives the diagnosis and the fixes planned for the next pass.
+gives the diagnosis and the fixes planned for the next pass. A second
+routing pass from the same placement (route2_d20, `runs/route2_d20.rst`)
+with new global-route adjustments cut the router's violations after
+iteration 0 from 50,021 to 34,947 and setup on the routed wires from -72.2
+to -55.8 ps (-12.8 ps after SLVT swaps), but its repair stage stopped on
+DRT-1231 before writing a database, so the figures below are still
+route_d20's. A new grid (M7 straps over the macros and every 10 um a rail)
+read 1.67% and 2.81% of drop in a trial (`runs/ir_trial.rst`) and waits for
+the next pass from the floorplan.
 
 ## Targets and results
 
