@@ -135,6 +135,16 @@ set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
 set planned_utilization [expr {$planned_area / ($core_width * $core_height)}]
 
+# FIXED OUTLINE
+# The die was fixed at RTL freeze from this derivation. A netlist that would
+# derive another die stops the stage, because the outline is now a locked
+# target and must not follow the netlist.
+set fixed_die {207.576 129.600}
+if {abs($die_width - [lindex $fixed_die 0]) > 0.001 || abs($die_height - [lindex $fixed_die 1]) > 0.001} {
+  error [format "the derivation gives a %.3f x %.3f um die, not the fixed %.3f x %.3f um outline" \
+    $die_width $die_height {*}$fixed_die]
+}
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
