@@ -279,15 +279,94 @@ assumption.
 Sizes and margins
 -----------------
 
-The floorplan stage sizes the core from the synthesized netlist. At
-``WINDOW_DEPTH`` 20 (floorplan stage of commit ee9b4a0):
+The block was first estimated at about 50,000 placed cells. At
+``WINDOW_DEPTH`` 20 it synthesizes to 74,431 standard cells (14,259 of them
+flops) and eight macros, and the first pass placed 87,424 (route_d20). The
+estimate counted the storage but not the per-entry compare and select logic
+that the cycle time makes parallel. By unit, from the synthesis report of the
+frozen RTL (ef3558d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - cells
+     - flops
+     - area (um2)
+     - what makes it large
+   * - ``completion_unit``
+     - 1
+     - 23,657
+     - 4,449
+     - 3,323
+     - 8 ports x 32 slots of waiting, done and write state, each slot matched
+       every cycle against grants, local answers, completions and releases;
+       4 channels x 8 reorder entries of 64-bit data and tag with their
+       pairwise age bits
+   * - ``window``
+     - 4
+     - 19,018
+     - 3,680
+     - 2,635
+     - 20 entries of 46 bits a channel, and every entry compares its bank and
+       row with the open rows each cycle for its hit bit
+   * - ``ingress_port``
+     - 8
+     - 11,001
+     - 2,935
+     - 1,652
+     - six credited raw flits of 42 bits (50 on the configuration port) a
+       port, and the address decode's shifters for the programmable map
+   * - ``bank_state``
+     - 4
+     - 7,588
+     - 1,536
+     - 1,097
+     - 16 banks a channel, each with its busy timer, open row and refresh
+       state
+   * - ``channel_scheduler``
+     - 4
+     - 3,749
+     - 140
+     - 463
+     - issue select over the window
+   * - ``age_matrix``
+     - 4
+     - 3,156
+     - 760
+     - 426
+     - the pairwise order bits of the window
+   * - ``command_crossbar``
+     - 1
+     - 2,857
+     - 332
+     - 367
+     - two grants a channel from eight ports
+   * - rest
+     -
+     - 3,405
+     - 427
+     - 384
+     - command queues, refresh timers, configuration, reset and top level
+
+These counts are the function as specified; nothing was added or removed to
+meet the estimate. The first pass added about 13,000 cells after synthesis
+(port, slew, fanout and hold buffers, and timing repair).
+
+The die is fixed at 207.576 x 129.6 um (26,902 um2, 1.602:1) since RTL
+freeze, and the specification's limits lock it. The floorplan stage still
+derives the die from the netlist, as below, and stops when the derivation
+would give another outline, so that a netlist change which outgrows the
+frozen plan is seen at the floorplan and not at sign-off. The derivation at
+``WINDOW_DEPTH`` 20 (floorplan stage at ef3558d):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells after synthesis (74,717 cells)
+   * - standard cells after synthesis (74,431 cells)
      - 10,348
    * - scan growth, 14,259 flops from DFFHQNx1 to SDFHx1
      - 1,040

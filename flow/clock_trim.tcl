@@ -5,6 +5,11 @@
 # input) by delay buffers until its mean arrival at the setup corner lies
 # within half a buffer of the target. This narrows the skew and clocks the
 # gates later, which the gates' enable paths need.
+#
+# A group is delayed only as far as the paths that its registers launch can
+# afford, less a margin for the routed wires. On route_d20 the trim delayed
+# refresh_issue_reg, whose paths into the window were the worst of the
+# routed block, by 35 to 42 ps.
 
 # Returns {root pin -> list of sink pins}, where the root is the nearest
 # clock gate above a sink, else the sink's leaf driver.
@@ -54,6 +59,21 @@ proc clock_groups {} {
   return $groups
 }
 
+# Worst setup slack of the paths launched by the group's registers.
+proc launch_slack {pins} {
+  set worst ""
+  foreach name $pins {
+    set cell [get_cells -of_objects [get_pins $name]]
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 proc group_arrival {pins} {
   set sum 0.0
   foreach name $pins {
@@ -88,9 +108,11 @@ set clock_trim_count 0
 # The target is the given quantile of the group arrivals, weighted by sinks,
 # before any trim. Each pass puts ahead of every early group as many
 # buffers as its distance from the target calls for, then measures again.
-proc trim_clock_tree {cell step_ps passes quantile} {
+proc trim_clock_tree {cell step_ps passes quantile launch_margin_ps} {
   set inserted 0
   set target ""
+  set allowed {}
+  set limited 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics -placement
     set means {}
@@ -98,6 +120,15 @@ proc trim_clock_tree {cell step_ps passes quantile} {
     dict for {root pins} [clock_groups] {
       lappend means [list [group_arrival $pins] [llength $pins] $root]
       incr total [llength $pins]
+      if {$pass == 0} {
+        set slack [launch_slack $pins]
+        if {$slack eq ""} {
+          set budget $passes
+        } else {
+          set budget [expr {max(0, int(floor(($slack - $launch_margin_ps) / $step_ps)))}]
+        }
+        dict set allowed $root $budget
+      }
     }
     set means [lsort -real -index 0 $means]
     if {$target eq ""} {
@@ -114,6 +145,15 @@ proc trim_clock_tree {cell step_ps passes quantile} {
     foreach entry $means {
       lassign $entry mean size root
       set buffers [expr {int(($target - $mean) / $step_ps + 0.5)}]
+      if {![dict exists $allowed $root]} {
+        set buffers 0
+      } elseif {$buffers > [dict get $allowed $root]} {
+        set buffers [dict get $allowed $root]
+        incr limited
+      }
+      if {$buffers > 0} {
+        dict incr allowed $root [expr {-$buffers}]
+      }
       for {set k 0} {$k < $buffers} {incr k} {
         insert_clock_delay $root $cell
         incr inserted
@@ -122,8 +162,9 @@ proc trim_clock_tree {cell step_ps passes quantile} {
         incr moved
       }
     }
-    puts [format "clock trim pass %d: target %.1f ps, earliest group %.1f ps, %d of %d groups delayed" \
-      $pass $target [lindex $means 0 0] $moved [llength $means]]
+    puts [format "clock trim pass %d: target %.1f ps, earliest group %.1f ps, %d of %d groups delayed, %d held back by their launch slack" \
+      $pass $target [lindex $means 0 0] $moved [llength $means] $limited]
+    set limited 0
     if {$moved == 0} {
       break
     }

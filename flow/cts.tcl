@@ -13,6 +13,7 @@ read_db $build/3_place.odb
 set_kit_dont_use
 read_flow_sdc
 set_kit_rc
+set_kit_padding
 
 # SETTINGS
 # BUFx12 keeps the tree shallow on M5 wires. The tree buffers are SLVT,
@@ -37,10 +38,14 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
 puts "clock tree took [expr {[clock seconds] - $start}] s"
 
 # SKEW TRIM
-# Early groups are aligned to the arrival that 90% of the sinks reach.
+# Early groups are aligned to the arrival that 90% of the sinks reach. A
+# group that launches paths keeps 40 ps of their slack, which is about the
+# loss from the placement estimate to the routed wires (route2_d20: -21.8 ps
+# at global route, -55.8 ps routed).
 set_propagated_clock [all_clocks]
 set start [clock seconds]
-set trimmed [trim_clock_tree $clock_delay_cell 16 4 0.9]
+set launch_margin_ps 40
+set trimmed [trim_clock_tree $clock_delay_cell 16 4 0.9 $launch_margin_ps]
 puts "clock trim inserted $trimmed buffers in [expr {[clock seconds] - $start}] s"
 
 # CONSTRAINTS AFTER THE TREE

@@ -13,13 +13,20 @@ read_flow_sdc
 set_kit_rc
 
 # GLOBAL PLACEMENT
-# The buffers that logic mapping left are taken out first: they are BUFx2
-# trees sized without wires, and repair rebuilds them after placement. The
-# placer is routability-driven only, because its timing-driven mode keeps
-# repair passes that took half an hour and left worse slack.
+# The buffer trees that logic mapping built stay in. Removed, they were
+# rebuilt by repair_design for slew and fanout alone, which left placement
+# 577 ps short and took 17 minutes; kept, it is 263 ps short after a
+# 80 s repair (runs/synthesis_gap.rst). The placer is routability-driven
+# only, because its timing-driven mode kept repair passes that took half an
+# hour and left worse slack.
+#
+# With the padding, cells take 67% of the core, and a density of 0.68 then
+# spreads them evenly. At 0.62 without padding the placer packed the south
+# band to 64% and left the south-east corner empty.
+set_kit_padding
 set start [clock seconds]
-remove_buffers
-global_placement -routability_driven -density 0.62
+global_placement -routability_driven -density 0.68 -pad_left $placement_padding \
+  -pad_right $placement_padding
 puts "global placement took [expr {[clock seconds] - $start}] s"
 
 # SCAN CHAINS

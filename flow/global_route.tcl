@@ -12,7 +12,7 @@ set_kit_dont_use
 set ::clock_tree_built 1
 read_flow_sdc
 set_kit_rc
-set hold_margin_ps 10
+set_kit_padding
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and the clock on M4 to M7; M8 and M9 carry the grid
@@ -44,6 +44,12 @@ puts "global route took [expr {[clock seconds] - $start}] s"
 # the detailed route left 2,934 pins over the 0.32 ns limit at SS, on wires
 # longer than the guides.
 set slew_margin_percent 15
+
+# Setup and hold keep margins for the loss from these parasitics to the
+# extracted routed wires, measured on route2_d20: setup went from -21.8 to
+# -55.8 ps and hold from +8.7 to 0.0 ps at FF.
+set setup_margin_ps 20
+set hold_margin_ps 20
 set start [clock seconds]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin_percent
@@ -51,7 +57,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -max_iterations 400
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -max_iterations 400
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement

@@ -11,6 +11,7 @@ read_db $build/3_1_global.odb
 set_kit_dont_use
 read_flow_sdc
 set_kit_rc
+set_kit_padding
 
 # PORT BUFFERS AND REPAIR
 # Ports are buffered after the stitch, so that the scan ports get their

@@ -130,3 +130,13 @@ proc set_kit_rc {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# PLACEMENT PADDING
+# Every cell keeps one free site on either side in global and detailed
+# placement. Abutting cells put M1 pins one track apart, and their M2
+# access then broke end-of-line and spacing rules by the thousand.
+set placement_padding 1
+
+proc set_kit_padding {} {
+  set_placement_padding -global -left $::placement_padding -right $::placement_padding
+}

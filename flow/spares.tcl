@@ -12,6 +12,7 @@ set_kit_dont_use
 set ::clock_tree_built 1
 read_flow_sdc
 set_kit_rc
+set_kit_padding
 
 # SPARE GATES
 # The refresh-postponement change (design notes, Engineering change) needs
