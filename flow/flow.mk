@@ -104,8 +104,11 @@ $(KIGOMA_BUILD)/4_1_spares.odb: $(STAMPS)/spares.hash
 $(KIGOMA_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
 	export SDC_FILES="$(TREE_SDC_FILES)"; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
+# The route keeps checkpoints in route_checkpoints and continues from the
+# newest one when it is started again with the same stamp.
 $(KIGOMA_BUILD)/5_route.odb: $(STAMPS)/route.hash
-	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION); \
+	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	  OPENROAD_EXE=$(OPENROAD); \
 	  $(OPENROAD_RUN_ROUTE) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Timing repair on the routed wires, extracted with the kit's rules.

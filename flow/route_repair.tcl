@@ -12,6 +12,7 @@ set_kit_dont_use
 set ::clock_tree_built 1
 read_flow_sdc
 set_kit_rc
+set_kit_padding
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -101,6 +102,28 @@ proc swap_failing_paths {label} {
 }
 lassign [swap_failing_paths "first swaps"] swapped rounds
 
+proc write_net_list {path nets} {
+  set out [open $path w]
+  puts $out [join [lsort [dict keys $nets]] \n]
+  close $out
+}
+
+# The net on a pin as the router names it: instance/terminal, or PIN/port.
+proc pin_net {block pin} {
+  set slash [string last / $pin]
+  set owner [string range $pin 0 [expr {$slash - 1}]]
+  set terminal [string range $pin [expr {$slash + 1}] end]
+  if {$owner eq "PIN"} {
+    set bterm [$block findBTerm $terminal]
+    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  set inst [$block findInst $owner]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $terminal]] eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
 # REPAIR WITH NEW WIRES
 # What the swaps leave goes to the resizer: slew and capacitance, then setup
 # without its buffer-removal move, then hold at the fast corner. Its setup
@@ -147,7 +170,6 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0} {
     }
   }
   set rerouted [dict size $touched]
-  puts "routing $rerouted nets again"
   global_route -end_incremental
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   # As in the route stage, a negative ROUTE_END_ITERATION routes to the end.
@@ -155,7 +177,81 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0} {
   if {$::env(ROUTE_END_ITERATION) >= 0} {
     set last_iteration [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
   }
-  detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$last_iteration
+
+  # REROUTE LIMIT
+  # The router's iterations 0 to 2 visit the whole block however few nets
+  # have lost their wires, and the repair iterations after them take up
+  # every violation that the route stage left. The stage therefore stops
+  # when the repair has touched more than 5% of the signal nets, which is a
+  # full route, and it says how much is routed again.
+  set signal_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      incr signal_nets
+    }
+  }
+  write_net_list $reports/rerouted_nets.txt $touched
+  if {$rerouted > 0.05 * $signal_nets} {
+    error "the repair touched $rerouted of $signal_nets signal nets, more than 5%, which would be a full route"
+  }
+  puts "routing $rerouted of $signal_nets signal nets again (listed in rerouted_nets.txt);\
+    iterations 0 to 2 visit the whole block"
+
+  # DETAILED ROUTE WITH DRT-1231 RETRIES
+  # The router stops with DRT-1231 when a pin on a net that kept its wires
+  # has no access point left, as two register D pins did on route2_d20.
+  # The nets on the named pins then lose their wires as well and keep their
+  # guides, and the route starts again, at most 3 times. The pins are read
+  # from a copy of the router's log, because the Tcl error carries only the
+  # message ID.
+  set retries 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$last_iteration} message]
+    set options $::errorCode
+    set trace $::errorInfo
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins {}
+    foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {
+      lappend pins $pin
+    }
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error $message $trace $options
+    }
+    set pins [lsort -unique $pins]
+    if {$retries == 3} {
+      error "DRT-1231 after 3 retries, on [join $pins {, }]"
+    }
+    incr retries
+    set cleared 0
+    foreach pin $pins {
+      set net [pin_net $block $pin]
+      if {$net eq "NULL"} {
+        error "DRT-1231 names $pin, which has no net in the block"
+      }
+      if {[llength [$net getGuides]] == 0} {
+        error "DRT-1231 names $pin, whose net [$net getName] has no global route guide"
+      }
+      if {[$net getWire] eq "NULL"} {
+        puts "DRT-1231 retry $retries: $pin, net [$net getName] has no wires left"
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr rerouted
+      }
+      puts "DRT-1231 retry $retries: $pin, net [$net getName] is routed again"
+    }
+    if {$cleared == 0} {
+      error "DRT-1231 again on [join $pins {, }], whose nets have no wires left"
+    }
+    write_net_list $reports/rerouted_nets.txt $touched
+  }
   write_db $build/5_2_rerouted.odb
 
   # The new wires are extracted, and the paths that they leave failing get

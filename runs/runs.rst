@@ -117,6 +117,36 @@ standard-cell area without macros.
      - global route 0
      - not routed
      - 11,541 (53.4% utilization)
+   * - gap_keep
+     - 3b36fe4 (scratch script)
+     - 20
+     - place_grid_d20's floorplan placed with abc's buffers kept, repair_design only (4 threads)
+     - -262.7
+     - -236,386
+     - not timed
+     - not recorded
+     - not routed
+     - 80,086 cells with taps
+   * - gap_gain
+     - 3b36fe4 (scratch script)
+     - 20
+     - as gap_keep, but buffers removed and rebuilt by gain buffering before placement (4 threads)
+     - -353.8
+     - -780,234
+     - not timed
+     - not recorded
+     - not routed
+     - 81,720 cells with taps
+   * - pad_p0, pad_p1
+     - 3b36fe4 (scratch script)
+     - 20
+     - as gap_keep with density 0.57 (p0), or one site of padding each side and density 0.68 (p1); their global routes were stopped in overflow iterations on the ideal clock net (2 threads)
+     - -249.3 (p0), -267.3 (p1)
+     - not recorded
+     - not timed
+     - not recorded
+     - not routed
+     - densest 20 x 13 um tile 57% (p0), 60% (p1)
    * - global_d20
      - 2291137
      - 20
@@ -159,3 +189,5 @@ Records:
 - ``signoff_trial.rst``: sign-off trials on the spare-gate database and the
   fixes they led to.
 - ``mutants.rst``: the surviving mutants and the tests that now catch them.
+- ``synthesis_gap.rst``: where the gap between synthesis and placement
+  came from, and the placement spread trials that set the padding.
