@@ -215,8 +215,8 @@ queue and reorder macros, to its scheduler and channel pins.
   controller, whose budgets are the tightest. ``rst_n`` and the scan pins
   are on the west edge.
 
-The core is sized for 54% utilization from the synthesized netlist, as
-derived below.
+The core was sized for 54% utilization from the frozen netlist, as derived
+below, and the die has stayed fixed at 207.576 x 129.6 um since.
 
 Clock and scan
 --------------
@@ -241,16 +241,26 @@ Clock and scan
 - Flops are LVT. SLVT is used for the tree buffers and where timing repair
   needs it, at most 32% of cells.
 
-Routing and timing repair
--------------------------
+Placement, routing and timing repair
+------------------------------------
 
+- Global placement keeps the buffer trees that logic mapping sized, pads
+  every cell by one site on either side and places at a density of 0.68,
+  which spreads the padded cells evenly over the core. Every later
+  legalization keeps the padding (``runs/synthesis_gap.rst``).
+- After the clock tree, early groups of sinks are delayed towards the
+  common arrival, but only as far as the paths that their registers launch
+  can afford less 40 ps.
 - Global route on M2 to M7 (the clock on M4 to M7) with adjustments of
   0.6 on M2, 0.45 on M3, 0.25 on M4 and 0.15 above, which keep the cells'
   pin layer free for pin access; repair of slew (15% margin), load, setup
   (capped) and hold on global-route parasitics, then detailed route. M8
   and M9 carry the grid only. The detailed route's last iteration is a
   setting of its own (``ROUTE_END_ITERATION``); at this size each of the
-  router's iterations takes about an hour at 14 threads.
+  router's iterations took about an hour at 14 threads. The route writes a
+  checkpoint after every iteration and continues from the newest one when
+  it is started again with the same inputs. Repair at global route keeps
+  20 ps of setup and hold margin for the loss to the routed wires.
 - A repair stage on the routed database (``flow/route_repair.tcl``) reads
   the routed wires extracted with the kit's rules, in a session of their
   own because extraction drops the router's patches from the database in

@@ -44,7 +44,7 @@ rest on their typical-only models and are estimates.
 | hold at FF | slack not negative | +2.0 ps in both modes | signoff `slack` on route_d20, 9079e0f |
 | clock insertion | at most 350 ps | 308.0 ps at SS, 241.7 ps at TT, 210.0 ps at FF, equal in `func` and `shift`, routed and extracted | `make check-clock` on route_d20's final database, 06f85b5 |
 | clock skew | within 80 ps | 50.6 ps at SS, 48.8 ps at TT, 52.0 ps at FF in both modes, 14,275 sinks with the 16 macro clock pins; clock-pin slew at most 63.9 ps at SS | `make check-clock` on route_d20's final database, 06f85b5 |
-| cells | about 50,000 planned, ceiling 100,000 | 74,431 synthesized; 87,424 placed on route_d20 without taps, fill and decap (66,738 logic cells, 14,259 registers) | signoff `size`, `placement` on route_d20, 9079e0f |
+| cells | about 50,000 first estimated, ceiling 100,000; 74,431 planned at freeze (completion unit 23,657, windows 19,018, ingress ports 11,001, bank states 7,588; `doc/plan.rst`, Sizes and margins) | 74,431 synthesized; 87,424 placed on route_d20 without taps, fill and decap (66,738 logic cells, 14,259 registers) | signoff `size`, `placement` on route_d20, 9079e0f |
 | starting utilization | 54% | 54.1% planned, 53.5% placed, 59.4% at global route | place_d20_loop; grt_d20 |
 | SLVT share | at most 32% of cells | 7.8% of 87,424 cells (tap, fill and decap not counted) | `make check-vt` on route_d20, 9079e0f |
 | routing layers | signals M1 to M7 | M2 to M7; sign-off's checker finds 37,697 violations of the route capped at iteration 0 (open) | signoff `routing` on route_d20, 82f1b10 |
@@ -98,7 +98,7 @@ The build folder is `build/`; a link to a cache folder is fine.
 |---|---|
 | `make ci` | the test command: function checks, flow to global placement, early constraint check, floorplan check |
 | `make place` | synthesis, floorplan and placement with timing repair |
-| `make gds` | on to the clock tree, spare gates, routing, repair on the routed wires, fill and the GDS; the detailed route runs to the end by default (`ROUTE_END_ITERATION=-1`), about an hour an iteration at 14 threads on this block, and `ROUTE_END_ITERATION=0` gives the capped route of route_d20 and route2_d20 |
+| `make gds` | on to the clock tree, spare gates, routing, repair on the routed wires, fill and the GDS; the detailed route runs to the end by default (`ROUTE_END_ITERATION=-1`), about an hour an iteration at 14 threads on this block, and `ROUTE_END_ITERATION=0` gives the capped route of route_d20 and route2_d20; the route writes a checkpoint after every router iteration and, started again with unchanged inputs, continues from the newest one |
 | `make views` | hand-off views: abstract LEF, netlist, SPEF, SDC for each mode, Liberty for each corner |
 | `make signoff` | rebuilds to GDS and the views, runs `signoff run` whole and the own checks on the final layout |
 | `make model` | the Murphi models |
