@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/route_retry.tcl
 
 set build build/kigoma
 set reports $build/reports/route
@@ -91,8 +92,9 @@ if {$::env(ROUTE_END_ITERATION) >= 0} {
 detailed_route_debug -snapshot_dir $checkpoints
 set_debug_level DRT snapshot 1
 set start [clock seconds]
-detailed_route -output_drc $reports/drc.rpt -save_guide_updates -drc_report_iter_step 1 -verbose 1 \
-  {*}$last_iteration
+set cleared [route_with_retries [ord::get_db_block] [list -output_drc $reports/drc.rpt -save_guide_updates \
+  -drc_report_iter_step 1 -verbose 1 {*}$last_iteration]]
+puts "[llength $cleared] nets lost their wires to DRT-1231 retries"
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS AND CONNECTIVITY

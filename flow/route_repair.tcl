@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/route_retry.tcl
 
 set build build/kigoma
 set reports $build/reports/route_repair
@@ -108,22 +109,6 @@ proc write_net_list {path nets} {
   close $out
 }
 
-# The net on a pin as the router names it: instance/terminal, or PIN/port.
-proc pin_net {block pin} {
-  set slash [string last / $pin]
-  set owner [string range $pin 0 [expr {$slash - 1}]]
-  set terminal [string range $pin [expr {$slash + 1}] end]
-  if {$owner eq "PIN"} {
-    set bterm [$block findBTerm $terminal]
-    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  }
-  set inst [$block findInst $owner]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm $terminal]] eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getNet]
-}
-
 # REPAIR WITH NEW WIRES
 # What the swaps leave goes to the resizer: slew and capacitance, then setup
 # without its buffer-removal move, then hold at the fast corner. Its setup
@@ -197,61 +182,14 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0} {
   puts "routing $rerouted of $signal_nets signal nets again (listed in rerouted_nets.txt);\
     iterations 0 to 2 visit the whole block"
 
-  # DETAILED ROUTE WITH DRT-1231 RETRIES
-  # The router stops with DRT-1231 when a pin on a net that kept its wires
-  # has no access point left, as two register D pins did on route2_d20.
-  # The nets on the named pins then lose their wires as well and keep their
-  # guides, and the route starts again, at most 3 times. The pins are read
-  # from a copy of the router's log, because the Tcl error carries only the
-  # message ID.
-  set retries 0
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$last_iteration} message]
-    set options $::errorCode
-    set trace $::errorInfo
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  # Nets whose pins DRT-1231 names lose their wires too (flow/route_retry.tcl).
+  foreach net [route_with_retries $block [list -output_drc $reports/drc.rpt -verbose 1 {*}$last_iteration]] {
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr rerouted
     }
-    set pins {}
-    foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {
-      lappend pins $pin
-    }
-    if {$message ne "DRT-1231" || [llength $pins] == 0} {
-      error $message $trace $options
-    }
-    set pins [lsort -unique $pins]
-    if {$retries == 3} {
-      error "DRT-1231 after 3 retries, on [join $pins {, }]"
-    }
-    incr retries
-    set cleared 0
-    foreach pin $pins {
-      set net [pin_net $block $pin]
-      if {$net eq "NULL"} {
-        error "DRT-1231 names $pin, which has no net in the block"
-      }
-      if {[llength [$net getGuides]] == 0} {
-        error "DRT-1231 names $pin, whose net [$net getName] has no global route guide"
-      }
-      if {[$net getWire] eq "NULL"} {
-        puts "DRT-1231 retry $retries: $pin, net [$net getName] has no wires left"
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-      if {![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr rerouted
-      }
-      puts "DRT-1231 retry $retries: $pin, net [$net getName] is routed again"
-    }
-    if {$cleared == 0} {
-      error "DRT-1231 again on [join $pins {, }], whose nets have no wires left"
-    }
-    write_net_list $reports/rerouted_nets.txt $touched
   }
+  write_net_list $reports/rerouted_nets.txt $touched
   write_db $build/5_2_rerouted.odb
 
   # The new wires are extracted, and the paths that they leave failing get
