@@ -48,7 +48,13 @@ set slew_margin_percent 15
 # Setup and hold keep margins for the loss from these parasitics to the
 # extracted routed wires, measured on route2_d20: setup went from -21.8 to
 # -55.8 ps and hold from +8.7 to 0.0 ps at FF.
-set setup_margin_ps 20
+#
+# Setup is repaired with clock reconvergence pessimism removal off. Timing
+# the whole block then took 17 s against 91 s (cts_d20's database), and the
+# pessimism it keeps (18 ps on the worst path there) counts as part of the
+# setup margin. Hold is repaired with it on, because there the pessimism
+# would cost a buffer on most register pairs.
+set setup_margin_ps 10
 set hold_margin_ps 20
 set start [clock seconds]
 estimate_parasitics -global_routing
@@ -57,7 +63,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
+set sta_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -max_iterations 400
+set sta_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement

@@ -117,6 +117,16 @@ standard-cell area without macros.
      - global route 0
      - not routed
      - 11,541 (53.4% utilization)
+   * - place_pad_d20
+     - 8988d9e
+     - 20
+     - synthesis, floorplan with the fixed outline, placement with abc's buffers kept, one site of padding each side at density 0.68, timing repair, global route estimate; 19 minutes from synthesis to the placed database
+     - -11.1
+     - -343
+     - -4.4
+     - global route 0 (no adjustments)
+     - not routed
+     - 11,712 (54.1% utilization, 80,156 cells with taps)
    * - gap_keep
      - 3b36fe4 (scratch script)
      - 20
