@@ -1,0 +1,152 @@
+Third pass: pad_d20
+===================
+
+The third pass starts again from synthesis with the fixes that the first two
+passes and the trials of ``runs/synthesis_gap.rst`` called for. Stages ran
+with ``NUM_THREADS`` 8 in the main build folder. Synthesis, floorplan,
+placement, clock tree and spare gates ran with the scripts of 8988d9e, and
+global route with those of 1408940.
+
+Changes against route2_d20
+--------------------------
+
+- The die is the fixed outline (207.576 x 129.6 um), and the floorplan
+  stops if its derivation would move it. The grid is the one of 3b36fe4
+  (M7 straps over each macro, M7 every 10 um a rail).
+- Global placement keeps abc's buffer trees, pads every cell by a site on
+  either side and places at a density of 0.68. Every legalization keeps the
+  padding.
+- The skew trim delays a group only as far as the paths that its
+  registers launch can afford, less 40 ps.
+- Repair at global route keeps 10 ps of setup margin with reconvergence
+  pessimism removal off, and 20 ps of hold margin.
+- The detailed route writes a checkpoint after every router iteration, and
+  both routing stages retry on DRT-1231.
+
+Placement (place_pad_d20, 8988d9e)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place_grid_d20 (3b36fe4)
+     - place_pad_d20
+   * - repair_design
+     - 1,030 s, 3,806 buffers
+     - 125 s, 986 buffers
+   * - setup before timing repair
+     - -577 ps, 9,040 endpoints
+     - -274 ps, 4,547 endpoints
+   * - timing repair
+     - 3,554 s
+     - 427 s
+   * - setup after repair (SS)
+     - -21.1 ps, TNS -758 ps
+     - -11.1 ps, TNS -343 ps
+   * - hold, ideal clock (FF)
+     - -2.9 ps
+     - -4.4 ps
+   * - cells with taps
+     - not recorded
+     - 80,156
+   * - cell area, utilization
+     - 11,541 um2, 53.4%
+     - 11,712 um2, 54.1%
+   * - congestion estimate, wire length
+     - 825,313 um
+     - 1,015,367 um
+
+Synthesis, floorplan and placement took 19 minutes together. The spread
+cost 23% of estimated wire length, because the placer no longer packs the
+south band and leaves the south-east corner empty, and each cell keeps a
+free site on either side.
+
+Clock tree (cts_pad_d20, 8988d9e)
+---------------------------------
+
+The stage took 125 minutes: 72 s for the tree, 209 s for the trim, 83
+minutes for setup repair and 32 for hold repair.
+
+::
+
+   clock trim pass 0: target 309.0 ps, earliest group 274.1 ps, 358 of 683 groups delayed, 90 held back by their launch slack
+   clock trim pass 3: target 309.0 ps, earliest group 277.8 ps, 8 of 683 groups delayed, 101 held back by their launch slack
+   clock trim inserted 429 buffers in 209 s
+   [INFO RSZ-0094] Found 220 endpoints with setup violations.
+   setup repair took 4963 s
+   [INFO RSZ-0046] Found 6378 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9524 hold buffers.
+   hold repair took 1899 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement parasitics)
+     - cts_d20
+     - cts_pad_d20
+   * - setup before repair (SS)
+     - -122.7 ps, 225 endpoints
+     - -105.9 ps, 220 endpoints
+   * - setup after the stage (SS)
+     - not recorded here
+     - -3.0 ps, TNS -3.0 ps
+   * - hold after the stage (FF)
+     - +1.5 ps at the repair's end
+     - +5.8 ps
+   * - hold buffers
+     - 508
+     - 9,524 (+4.8% area)
+   * - insertion at SS, min to max
+     - 239.9 to 310.6 ps, skew 70.7 ps
+     - 237.5 to 334.6 ps, skew 97.1 ps
+   * - insertion at FF, min to max
+     - 151.6 to 205.7 ps, skew 54.0 ps
+     - 149.6 to 213.7 ps, skew 64.1 ps
+   * - cells with taps, utilization
+     - not recorded here
+     - 93,024, 58.9%
+
+Two results are worse than cts_d20 and are open:
+
+- Skew on the placement estimate rose from 70.7 to 97.1 ps at SS. The
+  earliest groups are those that the trim held back (the earliest sink is
+  still 237.5 ps), and the latest sinks (334.6 ps rising, 353.8 ps falling
+  at SS) lie in the completion unit and the bank states, on a tree that now
+  spans the whole core. The specification's limits (350 ps insertion, 80 ps
+  skew) are judged on the routed, extracted tree; route_d20 read 70.7 ps
+  here and 50.6 ps there.
+- Hold repair inserted 9,524 buffers against 508, on 6,378 endpoints, most
+  of them scan inputs between neighbouring flops, which the larger skew
+  puts in hold trouble.
+
+Routing route2_d20's routed database again
+------------------------------------------
+
+To learn what a resumed route costs at full size, route2_d20's capped
+route (``5_route.odb``, 34,947 violations) was routed again as it stood,
+at 8 threads in a scratch session, the way the route stage continues from
+a checkpoint:
+
+- Pin access ran again and took 13 minutes.
+- Iteration 0 ran in the router's incremental mode, which keeps every net
+  that has wires. It raised DRT-1231 at 10 to 20% of the block on
+  ``u_completion_unit.slot_done[124]_reg/D`` and
+  ``g_ingress[5].g_plain.u_ingress_port.write_pointer[1]_reg/D``, the pins
+  that had stopped route2_d20's repair, although nothing had been changed.
+- The retry of ``flow/route_retry.tcl`` destroyed the wires of their two
+  nets and routed again. The second start passed the point of the first
+  failure and reached 70% of iteration 0 in 55 minutes (20,032 markers
+  counted), then raised DRT-1231 once more, on
+  ``u_completion_unit.slot_done[93]_reg/D``. The session was stopped at the
+  start of the third attempt, to free the cores for cts_pad_d20's global
+  route.
+- After a fresh ``pin_access`` on the same database, every instance pin on
+  a signal net had a preferred access point, these three included, so the
+  failing pins cannot be found and cleared ahead of the route from the
+  database alone.
+
+A resumed start therefore costs pin access and an incremental iteration 0
+over the whole block (more than an hour at 8 threads here) before repair
+goes on, and each DRT-1231 costs a new start. The checkpoints still bound
+what a stopped session loses, but on this block a resume is not cheap.

@@ -19,16 +19,19 @@ size, placement, macros, grid, structure, crossings, equiv, rtl, gatesim,
 parasitics, corners, power, clocks, sdc, constrained, exceptions and goals
 pass; routing, drc and lvs fail on the capped route's 37,697 violations,
 slack on setup (-33.7 ps at SS), electrical on slew and ir on drop (3.85%
-and 4.11%). Open items stand in `signoff/pending`; `runs/route_d20.rst`
-gives the diagnosis and the fixes planned for the next pass. A second
-routing pass from the same placement (route2_d20, `runs/route2_d20.rst`)
-with new global-route adjustments cut the router's violations after
-iteration 0 from 50,021 to 34,947 and setup on the routed wires from -72.2
-to -55.8 ps (-12.8 ps after SLVT swaps), but its repair stage stopped on
-DRT-1231 before writing a database, so the figures below are still
-route_d20's. A new grid (M7 straps over the macros and every 10 um a rail)
-read 1.67% and 2.81% of drop in a trial (`runs/ir_trial.rst`) and waits for
-the next pass from the floorplan.
+and 4.11%). The figures below are still route_d20's. A second routing pass
+(route2_d20, `runs/route2_d20.rst`) stopped in its repair on DRT-1231.
+
+A third pass from synthesis (pad_d20, `runs/pad_d20.rst`) keeps abc's
+buffer trees, pads every cell by a site and spreads the cells over the
+fixed die, with the new grid. Placement repair fell from about an hour to
+7 minutes and left -11.1 ps (place_grid_d20 -21.1 ps); the clock-tree
+stage left -3.0 ps setup and +5.8 ps hold on placement parasitics, with
+97.1 ps of skew on that estimate against the 80 ps limit. The spread costs
+about a quarter more wire, which needed lower global-route adjustments.
+The pass has not been routed yet; the detailed route now writes a
+checkpoint after every router iteration and retries on DRT-1231. Open items
+stand in `signoff/pending`.
 
 ## Targets and results
 
