@@ -109,13 +109,19 @@ minutes for setup repair and 32 for hold repair.
 
 Two results are worse than cts_d20 and are open:
 
-- Skew on the placement estimate rose from 70.7 to 97.1 ps at SS. The
-  earliest groups are those that the trim held back (the earliest sink is
-  still 237.5 ps), and the latest sinks (334.6 ps rising, 353.8 ps falling
-  at SS) lie in the completion unit and the bank states, on a tree that now
-  spans the whole core. The specification's limits (350 ps insertion, 80 ps
-  skew) are judged on the routed, extracted tree; route_d20 read 70.7 ps
-  here and 50.6 ps there.
+- The tree report's skew on the placement estimate rose from 70.7 to
+  97.1 ps at SS. That figure sets the earliest sink's early arrival (0.95
+  derate) against the latest sink's late arrival (1.05), whereas
+  ``make check-clock`` and the specification's limit take the spread of
+  the late arrivals. Measured per group of sinks on the same database, the
+  late arrivals run from 272.7 to 334.6 ps, and the earliest sink of the
+  report (237.5 ps early) arrives at about 262.5 ps late, so the check's
+  skew would read about 62 to 72 ps on this estimate (limit 80 ps; route_d20
+  read 50.6 ps routed). The latest groups (327 to 333 ps) are clock-gated
+  groups of 72 registers in the completion unit with 110 to 595 ps of
+  launch slack, which the tree left late on a core that the cells now span.
+  25 groups (499 sinks) stayed below 290 ps after the trim, and the 15
+  earliest of them had 3.5 to 98 ps of launch slack.
 - Hold repair inserted 9,524 buffers against 508, on 6,378 endpoints, most
   of them scan inputs between neighbouring flops, which the larger skew
   puts in hold trouble.

@@ -26,8 +26,9 @@ A third pass from synthesis (pad_d20, `runs/pad_d20.rst`) keeps abc's
 buffer trees, pads every cell by a site and spreads the cells over the
 fixed die, with the new grid. Placement repair fell from about an hour to
 7 minutes and left -11.1 ps (place_grid_d20 -21.1 ps); the clock-tree
-stage left -3.0 ps setup and +5.8 ps hold on placement parasitics, with
-97.1 ps of skew on that estimate against the 80 ps limit. The spread costs
+stage left -3.0 ps setup and +5.8 ps hold on placement parasitics, and
+about 62 to 72 ps of late-arrival skew on that estimate (limit 80 ps,
+judged on the routed tree), with 9,524 hold buffers. The spread costs
 about a quarter more wire, which needed lower global-route adjustments.
 The pass has not been routed yet; the detailed route now writes a
 checkpoint after every router iteration and retries on DRT-1231. Open items
