@@ -156,3 +156,40 @@ A resumed start therefore costs pin access and an incremental iteration 0
 over the whole block (more than an hour at 8 threads here) before repair
 goes on, and each DRT-1231 costs a new start. The checkpoints still bound
 what a stopped session loses, but on this block a resume is not cheap.
+
+Global route (grt_pad_d20, f20df2f)
+-----------------------------------
+
+With the adjustments of 1408940 (0.6, 0.45, 0.25 and 0.15) the global
+router was still removing overflow in its eighteenth extra iteration after
+40 minutes, and the stage was stopped. A trial global route of the
+spare-gate database with 0.5, 0.35, 0.2 and 0.1 ended without overflow
+after 14 extra iterations, and the stage ran with those (f20df2f); it gave
+the same result:
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              400463        277583           69.32%             0 /  0 /  0
+   M3              714518        421063           58.93%             0 /  0 /  0
+   M4              666902        412888           61.91%             0 /  0 /  0
+   M5              740976        263896           35.61%             0 /  0 /  0
+   M6              566767        232994           41.11%             0 /  0 /  0
+   M7              564416         79071           14.01%             0 /  0 /  0
+   Total          3654042       1687495           46.18%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1180765 um
+
+The wire length is 31% above grt2_d20's (903,448 um), and M2 carries
+277,583 of demand against 182,891. The spread placement therefore moved
+the load from the pins to the wires: the padding frees the cells' pin
+access, but every net is longer.
+
+Timing on the global-route parasitics shows the same cost. Slew repair
+with the 15% margin found 697 violations and inserted 1,267 buffers in
+662 nets. Setup repair, with reconvergence pessimism removal off and the
+10 ps margin, started at -259.8 ps over 684 endpoints (grt2_d20: -83.7 ps,
+163 endpoints) and stopped at its cap of 400 iterations at -62.8 ps, 218
+endpoints, after about 10 minutes. (grt2_d20's repair, setup and hold
+together, took 85 minutes.) Hold repair found 9,542 endpoints inside its
+20 ps margin, starting at -37.1 ps.

@@ -117,6 +117,26 @@ standard-cell area without macros.
      - global route 0
      - not routed
      - 11,541 (53.4% utilization)
+   * - grt_pad_d20
+     - f20df2f
+     - 20
+     - global route of cts_pad_d20's spare-gate database with adjustments 0.5, 0.35, 0.2 and 0.1 (0.6, 0.45, 0.25 and 0.15 at 1408940 were stopped in overflow iterations); slew, setup (cap 400 iterations, pessimism removal off) and hold repair
+     - -62.8 at the setup repair's end (-259.8 before)
+     - not recorded
+     - repair running when recorded (-37.1 at its start)
+     - global route 0
+     - not routed
+     - 1,180,765 um of wire
+   * - cts_pad_d20
+     - 8988d9e
+     - 20
+     - clock tree, trim held to launch slack, setup and hold repair, spare gates
+     - -3.0
+     - -3.0
+     - +5.8
+     - not recorded
+     - not routed
+     - 12,950 (58.9% utilization, 93,024 cells with taps, 9,524 hold buffers)
    * - place_pad_d20
      - 8988d9e
      - 20
