@@ -29,7 +29,9 @@ fixed die, with the new grid. Placement repair fell from about an hour to
 stage left -3.0 ps setup and +5.8 ps hold on placement parasitics, and
 about 62 to 72 ps of late-arrival skew on that estimate (limit 80 ps,
 judged on the routed tree), with 9,524 hold buffers. The spread costs
-about a quarter more wire, which needed lower global-route adjustments.
+about a quarter more wire: global route (grt_pad_d20) needed lower
+adjustments to end without overflow, at 1,180,765 um (+31%), and its setup
+repair stopped at its cap with -62.8 ps (-259.8 ps before).
 The pass has not been routed yet; the detailed route now writes a
 checkpoint after every router iteration and retries on DRT-1231. Open items
 stand in `signoff/pending`.
