@@ -34,7 +34,7 @@ puts "global placement took [expr {[clock seconds] - $start}] s"
 # and the placer then places the cells once more from where they are, so that
 # the sinks follow their new buffers. On place_spread_d20's floorplan
 # database this took the legalized half-perimeter wire from 674,315 um to
-# 602,446 um before the scan stitch (scratch trial, not committed).
+# 632,906 um in the place stage (place_regroup_d20, runs/buffer_trees.rst).
 source flow/buffer_trees.tcl
 set start [clock seconds]
 lassign [regroup_buffer_trees] trees sinks buffers
