@@ -208,3 +208,151 @@ proc regroup_buffer_trees {} {
   }
   return [list $trees $buffer_trees::moved_sinks $buffer_trees::moved_buffers]
 }
+
+# BUFFER PILES
+# The upper buffers of a large tree have their loads spread over the core,
+# so the middles of their loads meet near the core's middle, and the
+# regrouping stacks them there: on place_regroup_d20 the densest 6 x 4 um
+# tile held 77 of abc's buffers, and the detailed route's last markers lay
+# over that pile (runs/pass8.rst). spread_tree_buffers caps the number of
+# abc buffers in each tile at a multiple of the mean over the tiles that no
+# macro covers (twice the mean, as the global placement stage calls it).
+# From a tile over the cap, the buffers whose loads spread widest leave
+# first, since a few microns cost them least wire; each goes to the nearest
+# tile with room. Returns {densest_before densest_after moved cap}.
+proc spread_tree_buffers {{tile_w_um 6.0} {tile_h_um 4.0} {cap_factor 3.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tile_w [expr {round($tile_w_um * $dbu)}]
+  set tile_h [expr {round($tile_h_um * $dbu)}]
+  set core [$block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set columns [expr {([$core xMax] - $x0) / $tile_w}]
+  set rows [expr {([$core yMax] - $y0) / $tile_h}]
+  # Tiles that a macro covers at their middle take no buffer.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set open [dict create]
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      set cx [expr {$x0 + $i * $tile_w + $tile_w / 2}]
+      set cy [expr {$y0 + $j * $tile_h + $tile_h / 2}]
+      set free 1
+      foreach box $macros {
+        if {$cx >= [$box xMin] && $cx <= [$box xMax] && $cy >= [$box yMin] && $cy <= [$box yMax]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        dict set open "$i $j" {}
+      }
+    }
+  }
+  # The abc buffers by tile, each with the half-perimeter of its loads.
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![buffer_trees::is_tree_buffer $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set i [expr {min($columns - 1, max(0, ($cx - $x0) / $tile_w))}]
+    set j [expr {min($rows - 1, max(0, ($cy - $y0) / $tile_h))}]
+    set net [buffer_trees::output_net $inst]
+    set spread 0
+    if {$net ne "NULL"} {
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lassign [buffer_trees::iterm_xy $iterm] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] > 0} {
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      }
+    }
+    dict lappend tiles "$i $j" [list $inst $spread]
+    incr count
+  }
+  if {$count == 0} {
+    error "spread_tree_buffers: no abc buffer found"
+  }
+  set cap [expr {max(1, int(ceil($cap_factor * $count / double([dict size $open]))))}]
+  set before 0
+  dict for {key members} $tiles {
+    set before [expr {max($before, [llength $members])}]
+  }
+  # Full tiles, fullest first; their excess buffers go by decreasing spread.
+  set excess {}
+  set load [dict create]
+  dict for {key members} $tiles {
+    dict set load $key [llength $members]
+    if {[llength $members] > $cap} {
+      set sorted [lsort -integer -index 1 -decreasing $members]
+      foreach member [lrange $sorted 0 end-$cap] {
+        lappend excess [list [lindex $member 0] $key]
+      }
+      dict set load $key $cap
+    }
+  }
+  set moved 0
+  foreach item $excess {
+    lassign $item inst key
+    lassign $key i j
+    set best ""
+    for {set radius 1} {$radius < max($columns, $rows) && $best eq ""} {incr radius} {
+      set best_distance {}
+      for {set di -$radius} {$di <= $radius} {incr di} {
+        for {set dj -$radius} {$dj <= $radius} {incr dj} {
+          if {max(abs($di), abs($dj)) != $radius} {
+            continue
+          }
+          set other "[expr {$i + $di}] [expr {$j + $dj}]"
+          if {![dict exists $open $other]} {
+            continue
+          }
+          set used [expr {[dict exists $load $other] ? [dict get $load $other] : 0}]
+          if {$used >= $cap} {
+            continue
+          }
+          set distance [expr {hypot($di * $tile_w, $dj * $tile_h)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "spread_tree_buffers: no tile with room for [$inst getName]"
+    }
+    set used [expr {[dict exists $load $best] ? [dict get $load $best] : 0}]
+    dict set load $best [expr {$used + 1}]
+    lassign $best bi bj
+    # Buffers that arrive in one tile are laid out over it in a grid of
+    # slots, so that the legalizer does not stack them again.
+    set slot_x [expr {$used % 4}]
+    set slot_y [expr {($used / 4) % 4}]
+    set master [$inst getMaster]
+    set x [expr {$x0 + $bi * $tile_w + ($slot_x * 2 + 1) * $tile_w / 8 - [$master getWidth] / 2}]
+    set y [expr {$y0 + $bj * $tile_h + ($slot_y * 2 + 1) * $tile_h / 8 - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  set after 0
+  dict for {key used} $load {
+    set after [expr {max($after, $used)}]
+  }
+  return [list $before $after $moved $cap]
+}

@@ -39,6 +39,8 @@ source flow/buffer_trees.tcl
 set start [clock seconds]
 lassign [regroup_buffer_trees] trees sinks buffers
 puts "regrouped $trees buffer trees: $sinks sinks moved to another net of their tree, $buffers buffers moved"
+lassign [spread_tree_buffers 6.0 4.0 2.0] densest_before densest_after spread cap
+puts "abc buffers per 6 x 4 um tile: at most $densest_before before, $densest_after after; $spread buffers moved to tiles under the cap of $cap"
 global_placement -incremental -routability_driven -density 0.57 -pad_left $placement_padding \
   -pad_right $placement_padding
 puts "buffer trees took [expr {[clock seconds] - $start}] s"
