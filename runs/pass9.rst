@@ -1,0 +1,106 @@
+Eighth pass: cap_d20 (pass9)
+============================
+
+The build cache of the seventh pass (pass8, runs/pass8.rst) did not survive
+into this session, so its databases and route checkpoints were gone, and the
+pass was started again from synthesis. Two builds ran side by side from the
+same floorplan database:
+
+- pass9_d20: the seventh pass as committed (6ccec17, which changes only a
+  comment), in the build cache of the main checkout.
+- cap_d20: the same with abc's buffers capped per tile after the regrouping
+  (``spread_tree_buffers`` in ``flow/buffer_trees.tcl``, 1e80372, merged in
+  60581fb), in a build folder of its own.
+
+Every stage ran with ``NUM_THREADS`` 8 and the detailed route with
+``ROUTE_THREADS`` 14; times are wall clock from ``/usr/bin/time`` around
+each make target. The two builds shared the machine's 15 cores up to the
+global route.
+
+The cap
+-------
+
+After the regrouping, the upper buffers of the large trees met near the
+middle of their loads and piled up: 62 abc buffers in the densest 6 x 4 um
+tile, and after legalization 58 (pass9_d20), against a mean of 9.1 over the
+843 tiles that hold any. The seventh pass's route left three quarters of
+its last markers over such a pile (runs/pass8.rst). The cap allows each
+tile twice the mean over the tiles that no macro covers (17 buffers); the
+buffers whose loads spread widest leave a full tile first, each for the
+nearest tile with room. The global placement log of cap_d20::
+
+   regrouped 1016 buffer trees: 28622 sinks moved to another net of their tree, 4970 buffers moved
+   abc buffers per 6 x 4 um tile: at most 62 before, 17 after; 840 buffers moved to tiles under the cap of 17
+
+``scripts/tile_density.tcl`` on the placed databases (3_place.odb, tiles of
+6 x 4 um; the last column of tiles also holds the strip up to the core's
+east edge, which is why it leads the signal-pin list in both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pass9_d20
+     - cap_d20
+   * - abc buffers in the densest tile
+     - 58 (x 134 to 140 um, y 54 to 58 um), then 56, 50, 48, 45 in the
+       band y 42 to 50 um
+     - 21, in five tiles spread over the core
+   * - signal pins in the densest tile (mean 325)
+     - 822
+     - 822
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - pass9_d20
+     - cap_d20
+   * - synthesis, floorplan
+     - 85 s, 66 s (74,430 cells, the locked die)
+     - shared with pass9_d20
+   * - global placement
+     - 97 s; legalized wire 632,906 um
+     - 67 s of placement, 5 s of regrouping and cap; legalized wire
+       634,909 um
+   * - placement repair
+     - 568 s; from -274.0 ps (3,764 endpoints) to -2.2 ps, TNS -41.8 ps;
+       global-route estimate 941,718 um
+     - 610 s; from -281.0 ps (3,771 endpoints) to -19.7 ps, TNS -457.2 ps;
+       945,298 um
+   * - clock tree
+     - 682 s; trim 433 buffers; 4,417 hold buffers; +1.0 ps setup, +8.3 ps
+       hold
+     - 835 s; trim 434 buffers; 4,215 hold buffers; +0.2 ps setup, +8.0 ps
+       hold
+   * - spare gates
+     - 86 s
+     - 76 s
+   * - global route
+     - 1,142 s (route 271 s, repair 768 s); no overflow; 1,040,618 um;
+       +10.7 ps setup, +8.6 ps hold; 85,700 cells
+     - 1,118 s (route 255 s, repair 770 s); no overflow; 1,039,425 um;
+       +12.9 ps setup, +8.0 ps hold; 85,566 cells
+
+Synthesis to global route took 46 min for pass9_d20, against about 63 min
+for the seventh pass on the earlier machine. pass9_d20 did not repeat the
+seventh pass exactly although its inputs were the same: placement repair
+ended at -2.2 ps against -2.7 ps, and the global-route estimate after it was
+941,718 um against 941,722 um.
+
+Global-route usage (``build/kigoma/logs/5_1_grt.log``), cap_d20::
+
+   M2              400795        273560           68.25%             0 /  0 /  0
+   M3              714518        387061           54.17%             0 /  0 /  0
+   M4              666902        376064           56.39%             0 /  0 /  0
+   M5              740976        195715           26.41%             0 /  0 /  0
+   M6              566767        206946           36.51%             0 /  0 /  0
+   M7              564416         38275            6.78%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1039425 um
+
+Judged at global route, the cap costs nothing: setup, hold, wire and layer
+usage are within the builds' own spread, and the piles are gone. cap_d20
+was therefore the one taken into the detailed route.
