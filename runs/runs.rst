@@ -27,6 +27,76 @@ standard-cell area without macros.
      - overflow
      - DRC
      - cell area (um2)
+   * - route_cap_d20
+     - 60581fb (branch buffer_cap, 1e80372)
+     - 20
+     - detailed route of grt_cap_d20 to the end (14 threads), with a checkpoint after each iteration: iteration 0 21 min 10 s, 42,420 violations (M2 end-of-line keep-out 12,045), peak 32.8 GB (runs/pass9.rst)
+     - not extracted
+     - not extracted
+     - not extracted
+     - global route 0
+     - 42,420 after iteration 0
+     - not recorded
+   * - grt_cap_d20
+     - 60581fb (branch buffer_cap, 1e80372)
+     - 20
+     - global route of cts_cap_d20's spare-gate database: route 255 s, no overflow, 1,039,425 um; slew repair 276 violations; setup repair, again on the routed new nets; 221 hold buffers; repair 770 s, stage 1,118 s (runs/pass9.rst)
+     - +12.9
+     - 0.0
+     - +8.0
+     - global route 0
+     - routing (route_cap_d20)
+     - 12,743 (58.1%, 88,904 cells with taps)
+   * - grt_pass9_d20
+     - 6ccec17
+     - 20
+     - global route of cts_pass9_d20's spare-gate database (the seventh pass rebuilt): route 271 s, no overflow, 1,040,618 um; slew repair 264 violations; repair 768 s, stage 1,142 s (runs/pass9.rst)
+     - +10.7
+     - 0.0
+     - +8.6
+     - global route 0
+     - not routed
+     - 12,745 (58.1%, 89,038 cells with taps)
+   * - cts_cap_d20
+     - 60581fb (branch buffer_cap, 1e80372)
+     - 20
+     - place_cap_d20's database; trim 434 buffers, 4,215 hold buffers; stage 835 s
+     - +0.2
+     - 0.0
+     - +8.0
+     - not recorded
+     - not routed
+     - 12,572 (57.5%, 87,683 cells with taps)
+   * - cts_pass9_d20
+     - 6ccec17
+     - 20
+     - place_pass9_d20's database; trim 433 buffers, 4,417 hold buffers; stage 682 s
+     - +1.0
+     - 0.0
+     - +8.3
+     - not recorded
+     - not routed
+     - 12,586 (57.5%, 87,897 cells with taps)
+   * - place_cap_d20
+     - 60581fb (branch buffer_cap, 1e80372)
+     - 20
+     - as place_pass9_d20, with abc's buffers capped at 17 per 6 x 4 um tile after the regrouping (840 moved; densest tile 21 after legalization against 58); timing repair from -281.0 ps, 478 s
+     - -19.7
+     - -457
+     - -5.1
+     - not recorded
+     - not routed
+     - 11,710 (54.1%)
+   * - place_pass9_d20
+     - 6ccec17
+     - 20
+     - the seventh pass (place_regroup_d20) rebuilt from synthesis on a new machine; legalized wire 632,906 um; timing repair from -274.0 ps, 427 s; it did not repeat place_regroup_d20 exactly (-2.7 ps there)
+     - -2.2
+     - -42
+     - -5.1
+     - not recorded
+     - not routed
+     - 11,710 (54.1%)
    * - route_d20
      - 82f1b10 (route), 9079e0f (repair, fill, GDS)
      - 20
