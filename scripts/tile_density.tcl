@@ -21,8 +21,9 @@ set tile_h [expr {round($tile_h_um * $dbu)}]
 set core [$block getCoreArea]
 set x0 [$core xMin]
 set y0 [$core yMin]
-set columns [expr {([$core xMax] - $x0) / $tile_w}]
-set rows [expr {([$core yMax] - $y0) / $tile_h}]
+# Tiles at the core's north and east edges may be cut short by the edge.
+set columns [expr {int(ceil(([$core xMax] - $x0) / double($tile_w)))}]
+set rows [expr {int(ceil(([$core yMax] - $y0) / double($tile_h)))}]
 
 set buffers [dict create]
 set cells [dict create]
