@@ -104,3 +104,60 @@ Global-route usage (``build/kigoma/logs/5_1_grt.log``), cap_d20::
 Judged at global route, the cap costs nothing: setup, hold, wire and layer
 usage are within the builds' own spread, and the piles are gone. cap_d20
 was therefore the one taken into the detailed route.
+
+Detailed route
+--------------
+
+route_cap_d20 ran ``make route`` on grt_cap_d20 with 14 threads, a
+checkpoint after each iteration. On this machine an iteration takes about
+half the time that it took in the seventh pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - time
+     - violations (seventh pass)
+   * - 0
+     - 21 min 10 s, peak 32.8 GB
+     - 42,420 (44,342); M2 end-of-line keep-out 12,045
+   * - 1
+     - 32 min 16 s, peak 37.7 GB
+     - 10,441 (11,132)
+
+Where the band comes from
+-------------------------
+
+The cap removed the piles, but the markers after iteration 1 still gather
+in the band y 39 to 52 um between x 80 and 160 um, south of the macro row
+(``runs/markers_route_cap_iter1.png``): 799 in its 20 x 13 um tile at
+x 120 to 140 um (the seventh pass: 1,118), 2,290 in the band's four tiles.
+So the pile was not the main cause. Two maps of the global-route database
+say what is:
+
+- Pins (``scripts/tile_density.tcl``, 20 x 13 um tiles): the band's tiles
+  hold 4,100 to 4,400 signal pins against a mean of 3,021, about as many as
+  tiles at the south edge (y 2 to 15 um) that have few markers. Pin density
+  alone does not explain the band.
+- Wire demand (``scripts/wire_demand.tcl``: each net's half-perimeter
+  spread over its box, in 10 x 6.5 um bins): the band's bins carry 45 to
+  51 um of wire per um2, and 23 to 33 of that from nets longer than 40 um,
+  the highest through-traffic on the die outside the row north of the
+  macros. Elsewhere the long nets bring 5 to 15.
+
+Of the 355 nets longer than 40 um whose box covers the hot tile's middle
+(x 125 um, y 47 um; a scratch query on the same database, not committed),
+288 are driven by abc's buffers, and their trees start at
+``u_completion_unit.store_select[*]_reg``: the completion unit's write
+path into the four reorder memories. Each of the 128 select bits (4
+memories x 4 channels x 8 entries) gates the 70 bits of one entry into an
+AND-OR tree for its memory, so every entry's data goes to four trees and
+every select bit to 70 gates. That crossbar is placed in the band, and its
+select trees cross it whichever way their sinks are dealt out.
+
+The next placement therefore needs room for the completion unit's write
+crossbar: a lower cell density over the band, so that its through-traffic
+finds tracks, and upper layers taking more of the long nets (global route
+leaves M7 at 6.8% and M5 at 26.4% of their capacity while M2 to M4 run at 54
+to 68%). Both are to be judged at global route and iteration 0 against
+route_cap_d20.
