@@ -124,6 +124,13 @@ half the time that it took in the seventh pass.
    * - 1
      - 32 min 16 s, peak 37.7 GB
      - 10,441 (11,132)
+   * - 2
+     - 29 min 10 s
+     - 9,022 (9,801); 2,219 in the band y 39 to 52 um, x 80 to 160 um
+       (2,695), 865 in its hot tile (1,166)
+   * - 3
+     - 26 min 3 s
+     - 905 (1,197)
 
 Where the band comes from
 -------------------------
@@ -161,3 +168,28 @@ finds tracks, and upper layers taking more of the long nets (global route
 leaves M7 at 6.8% and M5 at 26.4% of their capacity while M2 to M4 run at 54
 to 68%). Both are to be judged at global route and iteration 0 against
 route_cap_d20.
+
+Trials for the next placement
+-----------------------------
+
+These ran beside the route, from cap_d20's databases, with 4 or 8 threads.
+
+- Heavier global-route adjustments (0.6, 0.5 and 0.4 on M2 to M4, 0.1
+  above; global route alone on cap_d20's spare-gate database, scratch
+  script): still removing overflow in its tenth extra pass when it was
+  stopped, against 3 passes with the committed 0.5, 0.35 and 0.2. Taking
+  capacity from M2 to M4 takes it from the band as a whole, so the long
+  nets cannot simply be pushed up this way.
+- The placer's routability mode does not see the band: on cap_d20's global
+  placement it inflated 3.2 um2 of 12,850 um2 of cells (+0.02%), at a
+  weighted congestion of 1.06.
+- A second placement after the regrouping and the cap, from their
+  positions and with the regrouped nets (scratch script, then branch gp2,
+  c47e62a): legalized wire 585,945 um without the scan stitch (scratch)
+  and 609,748 um in the stage (gp2_d20), against 634,909 um for cap_d20.
+  The band's wire demand (``scripts/wire_demand.tcl`` after legalization)
+  falls from 42 to 48 to 35 to 43 um per um2, and the die's highest bin
+  from 63 to 51. The cap runs again after it (73 buffers in the densest
+  tile before, 17 after, 911 moved). gp2_d20 then read -14.8 ps (TNS
+  -429.3 ps) after placement repair and +2.3 ps setup and +7.3 ps hold
+  after the clock tree (4,639 hold buffers).
