@@ -192,4 +192,14 @@ These ran beside the route, from cap_d20's databases, with 4 or 8 threads.
   from 63 to 51. The cap runs again after it (73 buffers in the densest
   tile before, 17 after, 911 moved). gp2_d20 then read -14.8 ps (TNS
   -429.3 ps) after placement repair and +2.3 ps setup and +7.3 ps hold
-  after the clock tree (4,639 hold buffers).
+  after the clock tree (4,639 hold buffers). Its global route converged
+  after 2 extra passes on 1,008,959 um (cap_d20: 3 passes, 1,039,425 um),
+  with M2 at 68.0%, M5 at 25.2% and M7 at 5.2%. The stage then stopped on
+  GRT-0116 in the incremental route after setup repair (from -83.3 ps to
+  +11.0 ps, 2,106 threshold-voltage swaps, 21 buffers): one gcell at
+  x 96.9 um, y 51.3 um has 16 horizontal tracks used of 15, among root
+  clock nets with their double-spacing rule. Giving the incremental routes
+  50 passes to remove overflow (branch gp2, 0360801) changed nothing:
+  the same gcell stopped the second start. The second placement is
+  therefore not taken into the main flow yet; the clock roots' crossing
+  at that point has to be given room first.

@@ -27,6 +27,36 @@ standard-cell area without macros.
      - overflow
      - DRC
      - cell area (um2)
+   * - grt_gp2_d20
+     - 0360801 (branch gp2, not merged)
+     - 20
+     - global route of cts_gp2_d20's spare-gate database: converged after 2 extra passes on 1,008,959 um, no overflow; the incremental route after setup repair (-83.3 ps to +11.0 ps) stopped on GRT-0116, one gcell over by one track among root clock nets, also with 50 passes for the incremental routes (c47e62a and 0360801; runs/pass9.rst)
+     - not reached
+     - not reached
+     - not reached
+     - 1 after repair
+     - not routed
+     - no database written
+   * - cts_gp2_d20
+     - c47e62a (branch gp2, not merged)
+     - 20
+     - place_gp2_d20's database; 4,639 hold buffers
+     - +2.3
+     - 0.0
+     - +7.3
+     - not recorded
+     - not routed
+     - not recorded
+   * - place_gp2_d20
+     - c47e62a (branch gp2, not merged)
+     - 20
+     - as place_cap_d20 with a second global placement after the regrouping and the cap, and the cap again (911 buffers moved); legalized wire 609,748 um against 634,909 um (runs/pass9.rst)
+     - -14.8
+     - -429
+     - -5.3
+     - not recorded
+     - not routed
+     - not recorded
    * - route_cap_d20
      - 60581fb (branch buffer_cap, 1e80372)
      - 20
