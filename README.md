@@ -49,21 +49,26 @@ anything was placed (`runs/buffer_trees.rst`).
 
 The seventh pass (pass8, from 893883c) deals each buffer tree's sinks out
 again by location after global placement, among the tree's nets of one
-depth, so that no sink gets more buffers ahead of it. Placement ended at
--2.7 ps (place_regroup_d20), the clock tree at +1.0 ps setup and +8.3 ps
-hold with 4,416 hold buffers (cts_regroup_d20), and global route converged
-in 3 passes and 467 s on 1,040,067 um, 12% less wire; after its repair it
-reads +10.3 ps setup and +9.5 ps hold on global-route parasitics
-(grt_regroup_d20, 89,035 cells with taps, 58.1%). Its detailed route
-(route_regroup_d20, 14 threads, a checkpoint after every iteration) left
-44,342 violations after iteration 0 (46 min), 11,132 after iteration 1,
-9,801 after iteration 2 and 1,197 after iteration 3, about 50 minutes an
-iteration. Three quarters of the last ones lie in one band south of the
-macro row, over a pile of abc's buffers (`runs/pass8.rst`, marker maps
-`runs/markers_route_regroup_iter1.png` to `_iter3.png`); breaking such
-piles up is the next placement change. The route was still running from
-its checkpoints when this was written, so no routed database of this pass
-exists yet. Open items stand in `signoff/pending`.
+depth, so that no sink gets more buffers ahead of it: global route
+converged in 3 passes on 1,040,067 um, 12% less wire, at +10.3 ps setup and
++9.5 ps hold (grt_regroup_d20). Its detailed route left 1,197 violations
+after iteration 3, three quarters of them over a pile of abc's buffers
+south of the macro row (`runs/pass8.rst`); its build cache was lost with
+the machine before it finished.
+
+The eighth pass (pass9, `runs/pass9.rst`) caps abc's buffers at twice the
+mean per 6 x 4 um tile after the regrouping (densest tile 21 against 58).
+Synthesis to global route took 46 minutes (grt_cap_d20: +12.9 ps setup,
++8.0 ps hold, 1,039,425 um, no overflow). Its detailed route
+(route_cap_d20, 14 threads) left 42,420 violations after iteration 0 (21
+min), 10,441 after 1, 9,022 after 2, 905 after 3, 468 after 4, 325 after 5
+and 251 after 6. The markers that stay lie in a band south of the macro
+row where the completion unit's write crossbar sits: 128 select registers
+whose buffer trees cross it, at 45 to 51 um of wire demand per um2, half
+of it from nets longer than 40 um (`scripts/wire_demand.tcl`). A second
+placement after the regrouping cut global-route wire to 1,008,959 um, but
+its repair's incremental route stopped on one overflowed gcell at the
+clock roots (gp2_d20, branch gp2). Open items stand in `signoff/pending`.
 
 The refresh-postponement revision (kigoma_eco) passes its function checks
 from a patched copy (`runs/eco_function.rst`: bench at thresholds 0, 1 and
