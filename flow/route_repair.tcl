@@ -109,6 +109,52 @@ proc write_net_list {path nets} {
   close $out
 }
 
+# OUTPUT PORT BUFFERS
+# Every output port is driven through a buffer at its pin (flow/place.tcl).
+# The clock-tree stage's scan reorder (connect_scan_chains in
+# flow/scan_stitch.tcl) connects each scan_out port straight to its chain's
+# last flop and drops that buffer, which sign-off's electrical check found on
+# the 16 scan_out ports of route_cap_d20's route. Each output port that a
+# logic cell drives (not a buffer, not a tie cell) gets its buffer back here,
+# inside the core next to its pin; its two nets are then routed with the
+# repair's.
+proc unbuffered_outputs {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $cell] && ![string match TIE* $cell]} {
+          lappend ports $bterm
+        }
+      }
+    }
+  }
+  return $ports
+}
+
+proc buffer_output_port {block bterm cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set net [$bterm getNet]
+  set plain [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $master port_buffer_$plain]
+  set out [odb::dbNet_create $block port_buffer_${plain}_net]
+  $bterm disconnect
+  $bterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # REPAIR WITH NEW WIRES
 # What the swaps leave goes to the resizer: slew and capacitance, then setup
 # without its buffer-removal move, then hold at the fast corner. Its setup
@@ -122,13 +168,21 @@ set hold_wns [sta::worst_slack -min -scene $hold_corner]
 set slew_pins [sta::max_slew_violation_count]
 puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s, %d pins over their slew limit" \
   $setup_wns $setup_corner $hold_wns $hold_corner $slew_pins]
+set unbuffered [unbuffered_outputs $block]
+puts "[llength $unbuffered] output ports driven without a buffer"
 set rerouted 0
-if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || [llength $unbuffered] > 0} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+  foreach bterm $unbuffered {
+    buffer_output_port $block $bterm $port_buffer_cell
+  }
+  if {[llength [unbuffered_outputs $block]] > 0} {
+    error "output ports still without a buffer: [join [lmap b [unbuffered_outputs $block] {$b getName}] {, }]"
+  }
   repair_design
   if {$setup_wns < 0} {
     repair_timing -setup -skip_buffer_removal -skip_last_gasp -max_iterations 200
