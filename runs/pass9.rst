@@ -110,7 +110,9 @@ Detailed route
 
 route_cap_d20 ran ``make route`` on grt_cap_d20 with 14 threads, a
 checkpoint after each iteration. On this machine an iteration takes about
-half the time that it took in the seventh pass.
+half the time that it took in the seventh pass. From iteration 4 on, only
+the workers with markers run, and the router used about 2 of its 14
+threads (27 min of processor time in 17 min from iteration 8 on).
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +133,15 @@ half the time that it took in the seventh pass.
    * - 3
      - 26 min 3 s
      - 905 (1,197)
+   * - 4 to 7
+     - 14 min 39 s, 12 min 45 s, 10 min 39 s, 10 min 43 s
+     - 468, 325, 251, 226
+   * - 8 and 9
+     - 17 min 27 s and 17 min 16 s, with a sign-off trial beside them
+     - 194, 180
+   * - 10
+     - 9 min 2 s
+     - 76
 
 Where the band comes from
 -------------------------
