@@ -214,3 +214,41 @@ These ran beside the route, from cap_d20's databases, with 4 or 8 threads.
   the same gcell stopped the second start. The second placement is
   therefore not taken into the main flow yet; the clock roots' crossing
   at that point has to be given room first.
+
+Timing on the routed wires before repair
+----------------------------------------
+
+Sign-off's slack and electrical checks ran on a copy of the route's
+iteration-8 checkpoint (194 violations left), through a scratch copy of
+``signoff/kigoma.toml`` that names the checkpoint as its database; the
+routed repair had not run on it. Worst slack from the reports under
+``timing/MODE/CORNER``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func
+     - -51.6 / +247.3 / +357.2 ps
+     - +17.4 / +12.9 / +2.2 ps
+   * - shift
+     - +1,001.6 / +1,034.6 / +1,051.9 ps
+     - +17.4 / +12.9 / +2.2 ps
+
+Setup misses at 74 of 29,670 endpoints at SS, 1.141 ns in all, against
++12.9 ps on global-route parasitics: the loss from global route to the
+routed wires is about 65 ps, twice the 34 ps that route2_d20 lost
+(-21.8 to -55.8 ps). The worst path starts at
+``u_completion_unit.completion_tag[5]_reg``, whose QN (SDFHx1) drives
+19.7 fF at 255 ps of slew into a buffer, an inverter with 13 loads and a
+NAND2 with 9, the family that route_d20 already showed (issue finding 4).
+Hold keeps +2.2 ps at FF against +8.0 ps at global route. 45 pins exceed
+the 0.32 ns slew limit at SS (worst 0.365 ns; route_d20: 2,934), and the
+16 scan_out ports are driven straight by their chains' last flops: the
+clock-tree stage's scan reorder (``connect_scan_chains``) reconnects each
+port to the last flop's output and drops the port buffer that placement
+put there. The routed repair now puts such buffers back (369fc04); the
+reorder itself is to keep them at the next pass that runs the clock-tree
+stage again.
