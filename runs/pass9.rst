@@ -252,3 +252,29 @@ port to the last flop's output and drops the port buffer that placement
 put there. The routed repair now puts such buffers back (369fc04); the
 reorder itself is to keep them at the next pass that runs the clock-tree
 stage again.
+
+Static IR drop
+--------------
+
+Sign-off's power and ir checks on a copy of the iteration-9 checkpoint
+(180 violations left), after the final stage's two database fixes applied
+by a scratch script (nets that share an instance's name renamed, supplies
+connected with the spare gates released), with the grid of 3b36fe4 and the
+bump points of ``signoff/power_sources.toml``. Fill and decap are not in
+this database. Estimates: the register files' power is the
+specification's stated figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - power (workload at TT)
+     - 77.8 mW, 48.5 mW of it the macros
+   * - drop on VDD
+     - 1.81% (12.6 mV, at the reorder macro of memory 3), limit 3%
+   * - drop on VSS
+     - 2.56% (17.9 mV, at the queue macro of channel 0), limit 3%
+
+A first start stopped, because the checkpoint's repair buffers had no
+supply connections yet (1,223 cells); the final stage makes them.
