@@ -142,6 +142,29 @@ threads (27 min of processor time in 17 min from iteration 8 on).
    * - 10
      - 9 min 2 s
      - 76
+   * - 11 to 13
+     - about 8 to 18 min each
+     - 35, 4, 4
+   * - 14 (the router's stubborn-tiles pass)
+     - about 21 min
+     - 0
+
+The route converged: ``make route`` took 4 h 18 min 34 s wall clock (the
+router 15,425 s) at a peak of 38.6 GB, and left no violation and no
+antenna violation on 873,354 um of wire and 1,210,417 vias (log of the
+route stage)::
+
+   [INFO DRT-0195] Start 14th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   0 nets lost their wires to DRT-1231 retries
+   detailed route took 15425 s
+   [INFO ANT-0002] Found 0 net violations.
+
+With the pre-route stages (46 min), the pass reaches a routed database in
+about 5 h 5 min on this machine, which leaves no room in one session for
+the repair, fill, GDS and sign-off after it. Iterations 4 to 13 brought the
+count from 905 down to 4 at one to two of the 14 threads.
 
 Where the band comes from
 -------------------------

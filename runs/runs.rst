@@ -60,12 +60,12 @@ standard-cell area without macros.
    * - route_cap_d20
      - 60581fb (branch buffer_cap, 1e80372)
      - 20
-     - detailed route of grt_cap_d20 to the end (14 threads), with a checkpoint after each iteration: iteration 0 21 min 10 s, 42,420 violations (M2 end-of-line keep-out 12,045), peak 32.8 GB (runs/pass9.rst)
-     - not extracted
-     - not extracted
-     - not extracted
+     - detailed route of grt_cap_d20 to the end (14 threads), with a checkpoint after each iteration: 42,420 violations after iteration 0 (21 min), 10,441 after 1, 9,022 after 2, 905 after 3, 76 after 10, 4 after 12 and 0 after 14; stage 4 h 18 min, peak 38.6 GB; 873,354 um; no antenna violation; sign-off's slack check on the iteration-8 checkpoint -51.6 ps setup and +2.2 ps hold before the routed repair (runs/pass9.rst)
+     - +23.1 (placement parasitics)
+     - 0.0
+     - +7.8
      - global route 0
-     - 42,420 after iteration 0
+     - 0
      - not recorded
    * - grt_cap_d20
      - 60581fb (branch buffer_cap, 1e80372)
