@@ -56,19 +56,30 @@ after iteration 3, three quarters of them over a pile of abc's buffers
 south of the macro row (`runs/pass8.rst`); its build cache was lost with
 the machine before it finished.
 
-The eighth pass (pass9, `runs/pass9.rst`) caps abc's buffers at twice the
-mean per 6 x 4 um tile after the regrouping (densest tile 21 against 58).
-Synthesis to global route took 46 minutes (grt_cap_d20: +12.9 ps setup,
-+8.0 ps hold, 1,039,425 um, no overflow). Its detailed route
-(route_cap_d20, 14 threads) left 42,420 violations after iteration 0 (21
-min), 10,441 after 1, 9,022 after 2, 905 after 3, 468 after 4, 325 after 5
-and 251 after 6. The markers that stay lie in a band south of the macro
-row where the completion unit's write crossbar sits: 128 select registers
-whose buffer trees cross it, at 45 to 51 um of wire demand per um2, half
-of it from nets longer than 40 um (`scripts/wire_demand.tcl`). A second
-placement after the regrouping cut global-route wire to 1,008,959 um, but
-its repair's incremental route stopped on one overflowed gcell at the
-clock roots (gp2_d20, branch gp2). Open items stand in `signoff/pending`.
+The eighth pass (pass9, `runs/pass9.rst`, from 60581fb) caps abc's
+buffers at twice the mean per 6 x 4 um tile after the regrouping (densest
+tile 21 against 58). Synthesis to global route took 46 minutes
+(grt_cap_d20: +12.9 ps setup, +8.0 ps hold, 1,039,425 um, no overflow).
+Its detailed route (route_cap_d20, 14 threads) converged: 42,420
+violations after iteration 0 (21 min), 905 after iteration 3, 76 after 10
+and none after 14, with no antenna violation, in 4 h 18 min. That is the
+first routed database without violations, but with the stages before it
+the pass needs about 5 h to get there, which leaves no time in one session
+for the repair, fill, GDS and sign-off after it. On the route's
+iteration-8 wires, before the routed repair, sign-off's checks read
+-51.6 ps setup at SS (74 endpoints, worst from
+`u_completion_unit.completion_tag[5]_reg`), +2.2 ps hold at FF, 45 pins
+over the slew limit and 16 scan_out ports without their buffer (the
+clock-tree stage's scan reorder drops them; the routed repair now puts
+them back); on its iteration-9 wires the static drop is 1.81% on VDD and
+2.56% on VSS (estimates). The last markers lay in a band south of the
+macro row where the completion unit's write crossbar sits: 128 select
+registers whose buffer trees cross it, at 45 to 51 um of wire demand per
+um2, half of it from nets longer than 40 um (`scripts/wire_demand.tcl`). A
+second placement after the regrouping cut global-route wire to
+1,008,959 um, but its repair's incremental route stopped on one
+overflowed gcell at the clock roots (gp2_d20, branch gp2). Open items
+stand in `signoff/pending`.
 
 The refresh-postponement revision (kigoma_eco) passes its function checks
 from a patched copy (`runs/eco_function.rst`: bench at thresholds 0, 1 and
