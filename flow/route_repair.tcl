@@ -17,6 +17,23 @@ set_kit_padding
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# NET NAMES
+# The tree trim names each delay buffer's output net after the buffer. A
+# SPEF file then reads the net's inner nodes (clock_trim_285:12) as pins of
+# the instance of that name, and route_cap_d20's extraction lost those
+# nets' parasitics with STA-1652 warnings. Every net that shares a name with
+# an instance takes a suffix before the extraction, as in the final stage,
+# and the extraction reads the renamed database.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "renamed $renamed nets"
+
 # PARASITICS FROM THE ROUTED WIRES
 # The kit has one RC set, so the routed wires are extracted once with its
 # rules and read into both corners. Extraction runs in a session of its own
@@ -34,7 +51,9 @@ proc extract_routed {db name} {
     read_spef -corner $corner $spef
   }
 }
-extract_routed $build/5_route.odb routed
+# The extraction reads the database from disk, so it reads the renamed one.
+write_db $build/5_2_named.odb
+extract_routed $build/5_2_named.odb routed
 puts "before repair:"
 file mkdir $reports/before
 set before [report_stage_timing $reports/before]
