@@ -301,3 +301,25 @@ specification's stated figure.
 
 A first start stopped, because the checkpoint's repair buffers had no
 supply connections yet (1,223 cells); the final stage makes them.
+
+Routed repair (in progress)
+---------------------------
+
+``make route_repair`` on route_cap_d20 (183fba9, 14 threads), from the
+stage log ``build/kigoma/logs/5_2_repair.log``:
+
+- 505 nets renamed before the extraction (the clock trim's nets); the
+  first start, without the renaming, had lost their parasitics with
+  STA-1652 warnings and was stopped.
+- Before repair: -51.6 ps setup at SS, TNS -1,129.6 ps, the same figure as
+  sign-off's check on the iteration-8 checkpoint.
+- SLVT swaps on failing paths, 8 rounds, 395 cells: -15.5 ps setup,
+  +2.4 ps hold at FF, 36 pins over the slew limit.
+- 16 output-port buffers put back, 42 slew buffers in 27 nets, setup
+  repair to +0.5 ps on estimates (33 cells resized), no hold violation.
+- 301 of 85,554 signal nets routed again. The router's iteration 0 over
+  the whole block stood at 3,774 violations at 80% after 17 min: the
+  moved and new cells land under wires of nets that keep their route.
+
+The stage was still running when this was written, so no repaired, filled
+or streamed database of the pass exists in this record.
