@@ -56,11 +56,12 @@ place_INPUTS = $(KIGOMA_BUILD)/3_1_global.odb flow/settings.tcl flow/place.tcl f
 cts_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/clock_trim.tcl \
   flow/scan_stitch.tcl $(SDC_FILES)
 spares_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_cts.odb flow/settings.tcl flow/spares.tcl flow/report.tcl $(SDC_FILES)
-global_route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_1_spares.odb flow/settings.tcl flow/global_route.tcl flow/report.tcl $(SDC_FILES)
+global_route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_1_spares.odb flow/settings.tcl flow/global_route.tcl flow/report.tcl \
+  flow/slvt_swaps.tcl flow/port_buffers.tcl $(SDC_FILES)
 route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_1_grt.odb flow/settings.tcl flow/route.tcl flow/route_retry.tcl \
   flow/report.tcl $(SDC_FILES)
 route_repair_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_route.odb flow/settings.tcl flow/route_repair.tcl flow/route_retry.tcl \
-  flow/extract.tcl flow/report.tcl \
+  flow/extract.tcl flow/report.tcl flow/slvt_swaps.tcl flow/port_buffers.tcl \
   $(SDC_FILES)
 final_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_2_repair.odb flow/settings.tcl flow/final.tcl flow/report.tcl $(SDC_FILES)
 gds_INPUTS = $(KIGOMA_BUILD)/6_final.def flow/flow.mk

@@ -1,5 +1,7 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/slvt_swaps.tcl
+source flow/port_buffers.tcl
 
 set build build/kigoma
 set reports $build/reports/global_route
@@ -13,6 +15,24 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_kit_rc
 set_kit_padding
+set block [ord::get_db_block]
+
+# OUTPUT PORT BUFFERS
+# The scan reorder of the tree stage leaves the scan_out ports without their
+# buffers (flow/port_buffers.tcl). They are put back before the global
+# route, so that their nets are routed with all others and the repair on the
+# routed database does not have to route them.
+set unbuffered [unbuffered_outputs $block]
+foreach bterm $unbuffered {
+  buffer_output_port $block $bterm $port_buffer_cell
+}
+if {[llength [unbuffered_outputs $block]] > 0} {
+  error "output ports still without a buffer: [join [lmap b [unbuffered_outputs $block] {$b getName}] {, }]"
+}
+puts "[llength $unbuffered] output ports got their buffer back"
+if {[llength $unbuffered] > 0} {
+  detailed_placement
+}
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and the clock on M4 to M7; M8 and M9 carry the grid
@@ -97,6 +117,60 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 puts "repair on routed wires took [expr {[clock seconds] - $start}] s"
+
+# SLVT MARGIN FOR THE ROUTED WIRES
+# route_cap_d20 read +12.9 ps at SS here and -51.6 ps on its extracted
+# routed wires (sign-off's slack check on the route's iteration-8
+# checkpoint): the worst paths lose about 65 ps from the global-route
+# estimate to the routed wires, and the repair on the routed database then
+# needed 395 SLVT swaps and the resizer, whose new cells cost a reroute.
+# Here, on the final global routes, the data cells of every path under a
+# 50 ps setup margin take their SLVT twins (same footprint and pins, so
+# neither placement nor routes change), at most 6,000 cells, which keeps
+# the SLVT share under 16% against the flow's 32% bound (7.8% on route_d20).
+# Faster data cells can only lower hold slack, so a swapped cell on a hold
+# path left under 5 ps at the hold corner takes its LVT cell back.
+set slvt_margin_ps 50
+set slvt_max_swaps 6000
+set hold_floor_ps 5
+set start [clock seconds]
+estimate_parasitics -global_routing
+set sta_crpr_enabled 0
+lassign [swap_failing_paths "margin swaps" $slvt_margin_ps $slvt_max_swaps 2000] \
+  margin_swaps margin_rounds margin_cells
+set sta_crpr_enabled 1
+set swapped_here {}
+foreach inst $margin_cells {
+  dict set swapped_here [$inst getName] $inst
+}
+set taken_back 0
+for {set round 1} {$round <= 5} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes $hold_corner -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $hold_floor_ps]
+  set this_round 0
+  foreach end $ends {
+    foreach inst [data_cells $end] {
+      if {![dict exists $swapped_here [$inst getName]]} {
+        continue
+      }
+      set twin [lvt_twin [$inst getMaster]]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        dict unset swapped_here [$inst getName]
+        incr this_round
+      }
+    }
+  }
+  puts "margin swaps, hold round $round: [llength $ends] hold endpoints under $hold_floor_ps ps,\
+    $this_round cells back to LVT"
+  incr taken_back $this_round
+  if {$this_round == 0} {
+    break
+  }
+}
+puts [format "SLVT margin: %d cells swapped, %d taken back for hold; setup %.1f ps at %s, hold %.1f ps at %s; took %d s" \
+  $margin_swaps $taken_back [sta::worst_slack -max -scene $setup_corner] $setup_corner \
+  [sta::worst_slack -min -scene $hold_corner] $hold_corner [expr {[clock seconds] - $start}]]
 
 # ANTENNAS
 # The kit's technology file gives no antenna ratios, so this check has

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 source flow/report.tcl
 source flow/route_retry.tcl
+source flow/slvt_swaps.tcl
+source flow/port_buffers.tcl
 
 set build build/kigoma
 set reports $build/reports/route_repair
@@ -59,67 +61,9 @@ file mkdir $reports/before
 set before [report_stage_timing $reports/before]
 
 # SETUP BY THRESHOLD VOLTAGE
-# A cell and its SLVT twin share one footprint and pin layout, so a swap
-# needs no new wire and the extracted parasitics stay valid. On each failing
-# setup path at the slow corner, the combinational cells between the launch
-# and the capture register are swapped; the registers, the clock gates and
-# the tree keep their cells, so skew and the registers' hold do not move.
-proc slvt_twin {master} {
-  set name [$master getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
-    return NULL
-  }
-  return [$::db findMaster $twin]
-}
-
-# The data cells of a path, from the capture register back to the launch.
-proc data_cells {end} {
-  set cells {}
-  set pins [[$end path] pins]
-  foreach pin [lrange $pins 1 end] {
-    if {[$pin is_top_level_port]} {
-      break
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master getType] ne "CORE"} {
-      break
-    }
-    dict set cells [$inst getName] $inst
-  }
-  return [dict values $cells]
-}
-
-proc swap_failing_paths {label} {
-  set swapped 0
-  set rounds 0
-  while {$rounds < 50} {
-    incr rounds
-    set ends [find_timing_paths -path_delay max -scenes $::setup_corner -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max 0]
-    if {[llength $ends] == 0} {
-      break
-    }
-    set this_round 0
-    foreach end $ends {
-      foreach inst [data_cells $end] {
-        set twin [slvt_twin [$inst getMaster]]
-        if {$twin eq "NULL" || [$inst isDoNotTouch]} {
-          continue
-        }
-        $inst swapMaster $twin
-        incr this_round
-      }
-    }
-    puts "$label setup round $rounds: [llength $ends] failing endpoints, $this_round cells swapped to SLVT"
-    incr swapped $this_round
-    if {$this_round == 0} {
-      break
-    }
-  }
-  puts "$label: swapped $swapped cells to SLVT in $rounds rounds"
-  return [list $swapped $rounds]
-}
+# Cells on failing setup paths at the slow corner take their SLVT twins
+# (flow/slvt_swaps.tcl); the twin has the same footprint and pins, so the
+# extracted parasitics stay valid.
 lassign [swap_failing_paths "first swaps"] swapped rounds
 
 proc write_net_list {path nets} {
@@ -129,51 +73,9 @@ proc write_net_list {path nets} {
 }
 
 # OUTPUT PORT BUFFERS
-# Every output port is driven through a buffer at its pin (flow/place.tcl).
-# The clock-tree stage's scan reorder (connect_scan_chains in
-# flow/scan_stitch.tcl) connects each scan_out port straight to its chain's
-# last flop and drops that buffer, which sign-off's electrical check found on
-# the 16 scan_out ports of route_cap_d20's route. Each output port that a
-# logic cell drives (not a buffer, not a tie cell) gets its buffer back here,
-# inside the core next to its pin; its two nets are then routed with the
-# repair's.
-proc unbuffered_outputs {block} {
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set cell [[[$iterm getInst] getMaster] getName]
-        if {![string match BUF* $cell] && ![string match TIE* $cell]} {
-          lappend ports $bterm
-        }
-      }
-    }
-  }
-  return $ports
-}
-
-proc buffer_output_port {block bterm cell} {
-  set master [[ord::get_db] findMaster $cell]
-  set net [$bterm getNet]
-  set plain [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $master port_buffer_$plain]
-  set out [odb::dbNet_create $block port_buffer_${plain}_net]
-  $bterm disconnect
-  $bterm connect $out
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  set pin [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}]
-  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-
+# The global-route stage puts back the output-port buffers that the scan
+# reorder drops (flow/port_buffers.tcl); any port still driven by a logic
+# cell gets its buffer here, and its two nets are routed with the repair's.
 # REPAIR WITH NEW WIRES
 # What the swaps leave goes to the resizer: slew and capacitance, then setup
 # without its buffer-removal move, then hold at the fast corner. Its setup
@@ -207,7 +109,38 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || [llength $unbuffered] >
     repair_timing -setup -skip_buffer_removal -skip_last_gasp -max_iterations 200
   }
   repair_timing -hold -hold_margin 2
-  detailed_placement
+
+  # LEGALIZATION OF NEW AND RESIZED CELLS ONLY
+  # On route_cap_d20 the legalizer moved unchanged cells as well, and every
+  # moved cell landed under wires that kept their route: the reroute of 301
+  # nets stood at 3,774 violations at 80% of its iteration 0 after 17
+  # minutes. Cells whose place and master are as before the resizer are
+  # therefore LOCKED around the legalization and PLACED again after it, so
+  # that only the resizer's new and resized cells move. If the legalizer
+  # finds no place for them that way, it runs again with every cell free,
+  # and the log says so.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $placed $name] &&
+        [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "[llength $locked] unchanged cells locked for the legalization"
+  set legalize_failed [catch {detailed_placement} legalize_message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$legalize_failed} {
+    puts "legalization with unchanged cells locked failed ($legalize_message);\
+      legalizing again with every cell free"
+    detailed_placement
+  }
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
