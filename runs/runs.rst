@@ -57,6 +57,16 @@ standard-cell area without macros.
      - not recorded
      - not routed
      - not recorded
+   * - grt_pass10_d20
+     - 6855429
+     - 20
+     - global route of the ninth pass's spare-gate database (cts as cts_cap_d20: +0.2/+8.0 ps, 4,214 hold buffers), with the 16 scan_out port buffers put back before it: route 267 s, no overflow, 1,051,341 um; 468 slew buffers; 264 hold buffers; repair 652 s; then 1,199 SLVT margin swaps, whose loop timed stale parasitics (runs/pass10.rst); stage 1,058 s
+     - +25.8
+     - 0.0
+     - +6.5
+     - global route 0
+     - routing (route_pass10_d20)
+     - not recorded
    * - route_cap_d20
      - 60581fb (branch buffer_cap, 1e80372)
      - 20
@@ -494,3 +504,4 @@ Records:
 - ``buffer_trees.rst``: abc's buffer trees net by net, and the regrouping of
   their sinks by location.
 - ``pass8.rst``: the seventh pass (regroup_d20), stage by stage.
+- ``pass10.rst``: the ninth pass (pass10), stage by stage.
