@@ -74,3 +74,79 @@ repair's swaps, which time extracted SPEF parasitics, are not affected. The
 fix (estimate again after each round) changes an input of the global-route
 stage, and would have restarted this pass's route, so it waits for the next
 pass.
+
+Detailed route (route_pass10_d20)
+---------------------------------
+
+The route of grt_pass10_d20 ran to the end at 14 threads and converged in
+3 h 27 min (route_cap_d20: 4 h 18 min), at a peak of 37.2 GB, with no
+antenna violation and no DRT-1231 retry. The router's count after each
+iteration, with the time its checkpoint was written (the stage started at
+04:47):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - checkpoint written
+     - route_cap_d20
+   * - 0
+     - 43,208
+     - 05:18
+     - 42,420
+   * - 1
+     - 10,206
+     - 05:58
+     - 10,441
+   * - 2
+     - 8,669
+     - 06:37
+     - 9,022
+   * - 3
+     - 758
+     - 07:03
+     - 905
+   * - 4
+     - 235
+     - 07:16
+     - 468
+   * - 5
+     - 71
+     - 07:24
+     - 325
+   * - 6 (guides tiles)
+     - 28
+     - 07:45
+     - 251
+   * - 7, 8
+     - 6, 6
+     - 07:50, 07:51
+     - 226, 194
+   * - 9 to 11
+     - 2, 2, 0
+     - stage end 08:14
+     - 180, 76, 35, 4, 4, 0 (iterations 9 to 14)
+
+The routed block has 873,765 um of wire and 1,212,436 vias (route_cap_d20:
+873,354 um and 1,210,417). Iteration 0 is no better than route_cap_d20's,
+so the target of a few thousand violations after it is still missed; the
+tail after iteration 3 was shorter.
+
+Sign-off's slack and electrical checks ran on the iteration-4 checkpoint
+(235 violations open) through a scratch configuration, with the nets that
+share an instance's name renamed and the supplies connected as in the final
+stage (397 s at 4 cores):
+
+- setup at SS -33.4 ps, 23 of 29,670 endpoints, -0.494 ns in all
+  (route_cap_d20's iteration-8 checkpoint: -51.6 ps, 74 endpoints,
+  -1.141 ns); hold +2.5 ps.
+- The worst path no longer starts at ``completion_tag``: it runs from
+  ``g_channel[2].u_channel_scheduler.u_window.bank[63]_reg`` to the
+  window's ``hit[*]`` registers. Its launch clock passes a clock gate and
+  arrives at 302 ps, 46 ps after the capture clock (256 ps), and five of
+  its 22 data cells are still LVT.
+- 24 pins over the 0.32 ns slew limit at SS (worst 0.351 ns, then the scan
+  input of ``u_completion_unit.completion_data[59]_reg`` at 0.343 ns) and
+  one output over its capacitance limit (24.4 fF against 23.0 fF), in both
+  modes. No output port lacks its buffer.
