@@ -57,6 +57,16 @@ standard-cell area without macros.
      - not recorded
      - not routed
      - not recorded
+   * - route_pass10_d20
+     - 6855429
+     - 20
+     - detailed route of grt_pass10_d20 to the end (14 threads): 43,208 violations after iteration 0, 758 after 3, 71 after 5 and 0 after 11; stage 3 h 27 min, peak 37.2 GB; 873,765 um, 1,212,436 vias; no antenna violation; sign-off's slack check on the iteration-4 checkpoint -33.4 ps setup (23 endpoints) and +2.5 ps hold, 24 slew pins (runs/pass10.rst)
+     - -33.4 (iteration-4 checkpoint, sign-off's extraction)
+     - -494
+     - +2.5
+     - global route 0
+     - 0
+     - not recorded
    * - grt_pass10_d20
      - 6855429
      - 20
