@@ -150,3 +150,33 @@ stage (397 s at 4 cores):
   input of ``u_completion_unit.completion_data[59]_reg`` at 0.343 ns) and
   one output over its capacitance limit (24.4 fF against 23.0 fF), in both
   modes. No output port lacks its buffer.
+
+Repair on the routed database
+-----------------------------
+
+The repair stage (``flow/route_repair.tcl``, started 08:14) read the
+route's wires through the flow's own extraction: -33.5 ps setup (TNS
+-495.2 ps) at SS and +2.6 ps hold at FF, the same as sign-off's reading of
+the iteration-4 checkpoint. Then:
+
+- 53 SLVT swaps in 11 rounds: setup -13.4 ps, hold +2.6 ps, 24 pins over
+  the slew limit; no output port without its buffer.
+- repair_design: 26 slew and 1 capacitance violations, 48 buffers in 27
+  nets. Setup repair (without buffer removal): 29 cells resized (12 up, 17
+  to another Vt). No hold violation.
+- Legalization with the 85,602 unchanged cells LOCKED: total displacement
+  134.2 um, at most 10.9 um.
+- 173 of 85,609 signal nets lost their wires and were routed again.
+
+The reroute met DRT-1231 twice in its iteration 0, each time about ten
+minutes in, on pins of cells that the repair had not moved:
+``u_completion_unit.entry_data[165]_reg/D`` (net
+``u_completion_unit.completion_data[37]``) and the scan enable of
+``u_completion_unit.entry_data[1106]_reg`` (net ``net1247``). Each retry
+destroys that net's wires and starts the router again. The third start's
+iteration 0 left 6,279 violations and iteration 1 left 4,844, at up to
+41 GB. Locking the unchanged cells therefore did not keep the reroute
+small. Its violations grew from one start to the next (1,201 when the first
+start stopped, 3,146 at the second stop, 6,279 after the third start's
+iteration 0), which suggests that a stopped start leaves its partial work
+in the database; this has not been checked.
