@@ -128,7 +128,8 @@ puts "repair on routed wires took [expr {[clock seconds] - $start}] s"
 # 50 ps setup margin take their SLVT twins (same footprint and pins, so
 # neither placement nor routes change), at most 6,000 cells, which keeps
 # the SLVT share under 16% against the flow's 32% bound (7.8% on route_d20).
-# Faster data cells can only lower hold slack, so a swapped cell on a hold
+# The parasitics are estimated again after each round of swaps
+# (flow/slvt_swaps.tcl). Faster data cells can only lower hold slack, so a swapped cell on a hold
 # path left under 5 ps at the hold corner takes its LVT cell back.
 set slvt_margin_ps 50
 set slvt_max_swaps 6000
@@ -136,7 +137,7 @@ set hold_floor_ps 5
 set start [clock seconds]
 estimate_parasitics -global_routing
 set sta_crpr_enabled 0
-lassign [swap_failing_paths "margin swaps" $slvt_margin_ps $slvt_max_swaps 2000] \
+lassign [swap_failing_paths "margin swaps" $slvt_margin_ps $slvt_max_swaps 2000 -global_routing] \
   margin_swaps margin_rounds margin_cells
 set sta_crpr_enabled 1
 set swapped_here {}
@@ -163,6 +164,7 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   puts "margin swaps, hold round $round: [llength $ends] hold endpoints under $hold_floor_ps ps,\
     $this_round cells back to LVT"
+  estimate_parasitics -global_routing
   incr taken_back $this_round
   if {$this_round == 0} {
     break

@@ -44,8 +44,14 @@ proc data_cells {end} {
 # Swaps the data cells of every path under slack_max_ps at the setup corner,
 # round by round, until no path is under it, no cell is left to swap, or
 # max_swaps cells have been swapped. Returns the swapped count, the rounds
-# and the swapped instances.
-proc swap_failing_paths {label {slack_max_ps 0} {max_swaps -1} {paths_per_round 500}} {
+# and the swapped instances. With estimated parasitics (estimate set to
+# -global_routing or -placement), a swap drops the estimate of the swapped
+# cell's nets, and they are timed without wires until the next estimate: the
+# global-route stage of grt_pass10_d20 read +50.6 ps setup and -22.4 ps hold
+# after its swaps, and +25.8 and +6.5 ps once estimated again. The estimate is
+# therefore made again after every round. Parasitics read from a SPEF file
+# survive a swap, and estimate is then empty.
+proc swap_failing_paths {label {slack_max_ps 0} {max_swaps -1} {paths_per_round 500} {estimate {}}} {
   set swapped 0
   set rounds 0
   set cells {}
@@ -79,6 +85,9 @@ proc swap_failing_paths {label {slack_max_ps 0} {max_swaps -1} {paths_per_round 
     puts "$label setup round $rounds: [llength $ends] endpoints under $slack_max_ps ps,\
       $this_round cells swapped to SLVT"
     incr swapped $this_round
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
     if {$this_round == 0} {
       break
     }
