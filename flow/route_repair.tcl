@@ -189,7 +189,40 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || [llength $unbuffered] >
     iterations 0 to 2 visit the whole block"
 
   # Nets whose pins DRT-1231 names lose their wires too (flow/route_retry.tcl).
-  foreach net [route_with_retries $block [list -output_drc $reports/drc.rpt -verbose 1 {*}$last_iteration]] {
+  # On route_pass10_d20 the reroute met DRT-1231 twice in its iteration 0,
+  # on pins of cells that it had not moved (a D pin and a scan-enable pin in
+  # the completion unit), and each retry starts the router again. Here the
+  # three retries of route_with_retries may be taken three times: after each
+  # set of three, the pins that the last error names lose their nets' wires
+  # as well, and the route starts again.
+  for {set set_of_retries 1} {1} {incr set_of_retries} {
+    set failed [catch {route_with_retries $block [list -output_drc $reports/drc.rpt -verbose 1 {*}$last_iteration]} \
+      result]
+    if {!$failed} {
+      set cleared $result
+      break
+    }
+    # The nets that the three retries of this set cleared are named in the
+    # log (DRT-1231 retry lines), not in rerouted_nets.txt.
+    if {$set_of_retries == 3 || ![regexp {^DRT-1231 after 3 retries, on (.*)$} $result -> pins]} {
+      error $result
+    }
+    set cleared {}
+    foreach pin [split $pins ,] {
+      set pin [string trim $pin]
+      set net [pin_net $block $pin]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "DRT-1231 on $pin, whose net has no wires left to destroy"
+      }
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared $net
+      puts "DRT-1231 after 3 retries (set $set_of_retries): $pin, net [$net getName] is routed again"
+    }
+    foreach net $cleared {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net $cleared {
     if {![dict exists $touched [$net getName]]} {
       dict set touched [$net getName] $net
       incr rerouted
