@@ -219,7 +219,10 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || [llength $unbuffered] >
       puts "DRT-1231 after 3 retries (set $set_of_retries): $pin, net [$net getName] is routed again"
     }
     foreach net $cleared {
-      dict set touched [$net getName] $net
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr rerouted
+      }
     }
   }
   foreach net $cleared {
