@@ -175,8 +175,81 @@ minutes in, on pins of cells that the repair had not moved:
 ``u_completion_unit.entry_data[1106]_reg`` (net ``net1247``). Each retry
 destroys that net's wires and starts the router again. The third start's
 iteration 0 left 6,279 violations and iteration 1 left 4,844, at up to
-41 GB. Locking the unchanged cells therefore did not keep the reroute
+41 GB; its iteration 2 met DRT-1231 on three more pins (the scan input of
+``g_ingress[4].g_plain.u_ingress_port.buffer[16]_reg`` and the scan
+enables of ``u_completion_unit.entry_data[1485]_reg`` and
+``u_config_registers.channel_shift[3]_reg``), and the fourth start, the
+last that ``flow/route_retry.tcl`` allows, began again at iteration 0 at
+10:02. Locking the unchanged cells therefore did not keep the reroute
 small. Its violations grew from one start to the next (1,201 when the first
 start stopped, 3,146 at the second stop, 6,279 after the third start's
 iteration 0), which suggests that a stopped start leaves its partial work
 in the database; this has not been checked.
+
+The stage was stopped at 10:04, in the fourth start's iteration 0, because
+the reroute's remaining iterations and the fill, GDS and sign-off after it
+could no longer end inside the session, and a fifth DRT-1231 would have
+stopped the stage anyway. Since then the stage takes up to three sets of
+three retries (980fe69); that is not yet run.
+
+What the repair shows for the next pass: each new or resized cell on the
+routed database costs a reroute whose iterations 0 to 2 visit the whole
+block, and DRT-1231 restarts the router on pins of cells that did not
+move. The repair on the routed database should therefore be left with
+SLVT swaps only, which change no geometry: slew, capacitance and the
+resizer's setup moves have to be done, with margin, before the detailed
+route.
+
+Scratch final and sign-off on the unrepaired route
+--------------------------------------------------
+
+To judge the converged route itself, the final stage's script
+(``flow/final.tcl``: net renames, decap and fill, supply connections) ran
+on a copy of the route's database in a scratch folder, as if it were the
+repair's output (48 s), and the GDS was streamed with the flow's merge
+command (11 s). ``signoff run`` then ran whole on those files through a
+scratch configuration, which is ``signoff/kigoma.toml`` with the three
+file paths changed (``-j 12``, no ``--record``). This is not the flow's
+final database: it has no routed repair, so it is no sign-off, and its
+figures are not written to runs/signoff.csv.
+
+The whole run took 35 min 1 s (``-j 12``, peak 12.8 GB). Its verdict was
+SIGNOFF FAIL, because four pending rows (routing, drc, lvs, ir) had
+nothing left under them; those rows have since been removed. By check:
+
+- pass (22): lock, design, bench, coverage, mutants (30 of 30 and 20 of
+  20), gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+  grid, power (77.8 mW, 48.5 mW of it the macros' stated figures;
+  estimate), corners, parasitics, clocks, sdc, constrained, exceptions,
+  goals (issue rate 4, idle latency 7, die 26,902 um2, aspect 1.6017).
+- routing: every item passes: 0 violations, 0 shorts, 0 of 85,561 signal
+  nets open, nothing above M7 (873,765 um, 1,212,436 vias).
+- drc: 0 violations in 258 rules on 55 of the die's 273 windows (the
+  default draw); 48,039 markers lie in 17 rules that stock blocks break too
+  and are not judged. A second draw (``--seed 2``, 379 s) on the same GDS
+  also passed, with 51,076 such markers in 16 rules.
+- lvs: every item passes: 0 shorts, 0 of 85,563 nets open, 0 of 1,526
+  ports without their label, every n-well tapped.
+- ir: 1.81% on VDD (12.7 mV at the reorder macro of memory 3) and 2.55% on
+  VSS (17.9 mV at the queue macro of channel 0), against 3%; estimates, with
+  the macros at the specification's power.
+- slack (open): setup -33.5 ps at SS in ``func`` (23 endpoints, 0.495 ns
+  in all), the window paths above; hold +2.6 ps; ``shift`` passes.
+- electrical (open): 24 pins over the slew limit and one over its
+  capacitance limit, in both modes.
+- record (open): no row in runs/signoff.csv.
+
+The project's own checks ran on the same scratch files (the scripts called
+directly, not through make):
+
+- scan: 16 chains shifted, 0 failures (226 s).
+- four-state reset: 0 of 668 output bits unknown (29 s).
+- SLVT share: 8.7% of 85,631 cells (tap, fill and decap not counted).
+- clock: FAIL. Insertion at most 346.9 ps (SS) against 350 ps, but skew
+  83.3 ps at SS against 80 ps (67.1 ps at TT, 58.2 ps at FF), over 14,275
+  sinks with the macros. route_d20 read 50.6 ps at SS. Not yet traced to
+  its sinks.
+
+The layout picture of these scratch files is ``runs/route_pass10.png``
+(the fill stage's picture, scaled with ImageMagick
+``convert -resize 1400x1400 -colors 128``).
