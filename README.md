@@ -8,7 +8,7 @@ per-bank refresh, and returns responses to each port in order through four
 64x64 reorder macros. It is one flat ASAP7 block at 900 MHz (1111 ps) with
 full scan.
 
-![routed and filled block, run route_d20](runs/route.png)
+![routed and filled block, scratch final of run route_pass10_d20](runs/route_pass10.png)
 
 **Status: not signed off.** The ninth pass (pass10, `runs/pass10.rst`,
 from 6855429) was rebuilt from synthesis in one session, because the build
@@ -40,28 +40,28 @@ on route_d20's final database but adds 1,051 cells against the limit of
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`) and commit. Routed figures of route_d20 come from the repair stage's own extraction with the kit's rules. Figures before
-routing use placement parasitics. Figures through the register-file macros
+Figures name their run (see `runs/runs.rst`) and commit. The "scratch final" of route_pass10_d20 is its converged route put through the final stage's script (fill, net renames, supply connections) and the GDS merge outside the flow, without the repair on the routed database, and judged by a whole `signoff run` through a copy of the configuration (`runs/pass10.rst`): it is no sign-off and is not in runs/signoff.csv. Figures through the register-file macros
 rest on their typical-only models and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, ef3558d |
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
-| setup at SS, 1111 ps | slack not negative | -33.7 ps in `func`, 28 of 29,670 endpoints, TNS -487 ps (open); `shift` +1002 ps | signoff `slack` on route_d20, 9079e0f |
-| hold at FF | slack not negative | +2.0 ps in both modes | signoff `slack` on route_d20, 9079e0f |
-| clock insertion | at most 350 ps | 308.0 ps at SS, 241.7 ps at TT, 210.0 ps at FF, equal in `func` and `shift`, routed and extracted | `make check-clock` on route_d20's final database, 06f85b5 |
-| clock skew | within 80 ps | 50.6 ps at SS, 48.8 ps at TT, 52.0 ps at FF in both modes, 14,275 sinks with the 16 macro clock pins; clock-pin slew at most 63.9 ps at SS | `make check-clock` on route_d20's final database, 06f85b5 |
-| cells | about 50,000 first estimated, ceiling 100,000; 74,431 planned at freeze (completion unit 23,657, windows 19,018, ingress ports 11,001, bank states 7,588; `doc/plan.rst`, Sizes and margins) | 74,431 synthesized; 87,424 placed on route_d20 without taps, fill and decap (66,738 logic cells, 14,259 registers) | signoff `size`, `placement` on route_d20, 9079e0f |
-| starting utilization | 54% | 54.1% planned, 53.5% placed, 59.4% at global route | place_d20_loop; grt_d20 |
-| SLVT share | at most 32% of cells | 7.8% of 87,424 cells (tap, fill and decap not counted) | `make check-vt` on route_d20, 9079e0f |
-| routing layers | signals M1 to M7 | M2 to M7; sign-off's checker finds 37,697 violations of the route capped at iteration 0 (open) | signoff `routing` on route_d20, 82f1b10 |
-| power | no limit | 78.1 mW on the bench's workload at 900 MHz, 48.5 mW of it the macros' stated figures; estimate | signoff `power` on route_d20, 9079e0f |
-| static IR drop | at most 3% per rail | 3.85% on VDD, 4.11% on VSS, worst at the register-file macros; estimate (open) | signoff `ir` on route_d20, 9079e0f |
-| port budgets, exceptions, clocks | the specification's | sdc, constrained, exceptions and clocks pass in both modes (sign-off's clock skew 38.3 ps, port-register skew 24.6 ps, clock-pin slew 53.1 ps) | signoff whole run on route_d20, 9079e0f |
-| scan | 16 chains, full scan | 16 chains of 891 to 892 flops, every chain shifted its patterns on the final database | `make check-scan` on route_d20, 9079e0f |
-| reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x` on route_d20, 9079e0f |
-| function | bench, coverage, mutants | pass; mutants 30 of 30 and 20 of 20 on the default draw | signoff `mutants`, 5057484 |
+| setup at SS, 1111 ps | slack not negative | -33.5 ps in `func`, 23 of 29,670 endpoints, 0.495 ns in all (open; no routed repair); `shift` passes | signoff `slack`, whole run on the route_pass10_d20 scratch final, 6855429 |
+| hold at FF | slack not negative | +2.6 ps | signoff `slack`, same run |
+| clock insertion | at most 350 ps | 346.9 ps at SS, 267.2 ps at TT, 223.3 ps at FF, equal in `func` and `shift` | own clock check on the route_pass10_d20 scratch final, 6855429 |
+| clock skew | within 80 ps | 83.3 ps at SS (open), 67.1 ps at TT, 58.2 ps at FF, over 14,275 sinks with the 16 macro clock pins | own clock check on the route_pass10_d20 scratch final, 6855429 |
+| cells | about 50,000 first estimated, ceiling 100,000; 74,431 planned at freeze (completion unit 23,657, windows 19,018, ingress ports 11,001, bank states 7,588; `doc/plan.rst`, Sizes and margins) | 74,431 synthesized; 85,631 on the routed block without taps, fill and decap | signoff `size`; own Vt check on the route_pass10_d20 scratch final, 6855429 |
+| starting utilization | 54% | 54.1% planned; standard-cell area 12,651 um2 routed | signoff `size` on the route_pass10_d20 scratch final |
+| SLVT share | at most 32% of cells | 8.7% of 85,631 cells (tap, fill and decap not counted) | own Vt check on the route_pass10_d20 scratch final, 6855429 |
+| routing layers | signals M1 to M7 | M2 to M7; 0 violations, 0 shorts, 0 opens; 873,765 um | signoff `routing`, whole run on the route_pass10_d20 scratch final, 6855429 |
+| DRC and LVS | clean | drc: 0 violations on two draws of 55 windows (default and `--seed 2`); lvs: 0 shorts, 0 opens | signoff `drc`, `lvs` on the route_pass10_d20 scratch final, 6855429 |
+| power | no limit | 77.8 mW on the bench's workload at 900 MHz, 48.5 mW of it the macros' stated figures; estimate | signoff `power` on the route_pass10_d20 scratch final, 6855429 |
+| static IR drop | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; estimate | signoff `ir` on the route_pass10_d20 scratch final, 6855429 |
+| port budgets, exceptions, clocks | the specification's | sdc, constrained, exceptions and clocks pass in both modes | signoff whole run on the route_pass10_d20 scratch final, 6855429 |
+| scan | 16 chains, full scan | 16 chains shifted their patterns, 0 failures | own scan check on the route_pass10_d20 scratch final, 6855429 |
+| reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | own reset check on the route_pass10_d20 scratch final, 6855429 |
+| function | bench, coverage, mutants | pass; mutants 30 of 30 and 20 of 20 on the default draw | signoff `mutants` in the same run |
 | ECO | at most 400 cells | 1,051 cells added by the ECO stage on route_d20's final database, 83 of them on spares, because the base has no ungated entry match to reuse (open) | `runs/eco_stage_dev.rst`, 07d266f |
 
 Open items stand in `signoff/pending`.
