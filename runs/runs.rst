@@ -57,6 +57,26 @@ standard-cell area without macros.
      - not recorded
      - not routed
      - not recorded
+   * - final_pass10_scratch
+     - 6855429
+     - 20
+     - route_pass10_d20's routed database through flow/final.tcl and the GDS merge in a scratch folder, without the routed repair; whole signoff run through a copy of the configuration (35 min, -j 12): routing, drc (two draws), lvs, ir (1.81% / 2.55%) and 18 more checks pass; slack and electrical open; own clock check fails on 83.3 ps skew at SS (runs/pass10.rst)
+     - -33.5 (sign-off)
+     - -495
+     - +2.6
+     - global route 0
+     - 0
+     - 12,651
+   * - repair_pass10_d20
+     - 6855429
+     - 20
+     - repair on route_pass10_d20's routed database: 53 SLVT swaps to -13.4 ps, 48 slew buffers, 29 resized cells, 173 nets rerouted with unchanged cells locked; DRT-1231 four times on unmoved cells, 6,279 violations after iteration 0, 4,844 after 1; stopped after 110 min in the fourth start (runs/pass10.rst)
+     - -13.4 (flow extraction, after swaps)
+     - not recorded
+     - +2.6
+     - global route 0
+     - 4,844 (stopped)
+     - not recorded
    * - route_pass10_d20
      - 6855429
      - 20
