@@ -189,9 +189,10 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || [llength $unbuffered] >
     iterations 0 to 2 visit the whole block"
 
   # Nets whose pins DRT-1231 names lose their wires too (flow/route_retry.tcl).
-  # On route_pass10_d20 the reroute met DRT-1231 twice in its iteration 0,
-  # on pins of cells that it had not moved (a D pin and a scan-enable pin in
-  # the completion unit), and each retry starts the router again. Here the
+  # On route_pass10_d20 the reroute met DRT-1231 four times, on pins of
+  # cells that it had not moved (D, scan-enable and scan-input pins), and
+  # each retry starts the router again; the fourth would have been the
+  # last. Here the
   # three retries of route_with_retries may be taken three times: after each
   # set of three, the pins that the last error names lose their nets' wires
   # as well, and the route starts again.

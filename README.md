@@ -10,26 +10,30 @@ full scan.
 
 ![routed and filled block, scratch final of run route_pass10_d20](runs/route_pass10.png)
 
-**Status: not signed off.** The ninth pass (pass10, `runs/pass10.rst`,
-from 6855429) was rebuilt from synthesis in one session, because the build
-cache of the eighth did not survive. Synthesis to global route took 44
-minutes (grt_pass10_d20: +25.8 ps setup at SS, +6.5 ps hold at FF, no
-overflow). The global-route stage now puts back the scan_out port buffers
-that the tree stage's scan reorder drops, and swaps the cells of paths
-under a 50 ps margin to SLVT (1,199 cells; its loop timed stale
-parasitics, so the margin came out at 25.8 ps, fixed for the next pass).
-The detailed route converged with no violation after the router's
-iteration 11, in 3 h 27 min at 14 threads (route_pass10_d20: 43,208
-violations after iteration 0, 758 after 3, 71 after 5; no antenna
-violation). On its iteration-4 checkpoint sign-off's checks read -33.4 ps
-setup at SS (23 endpoints, from the window's `bank` to `hit` registers,
-whose launch clock passes a clock gate and arrives 46 ps after the
-capture clock), +2.5 ps hold at FF and 24 pins over the slew limit. The
-repair on the routed database took setup to -13.4 ps with 53 SLVT swaps
-and then rerouted the 175 nets of 48 slew buffers and 29 resized cells;
-its reroute met DRT-1231 twice on cells it had not moved, and was still
-running when this was written. The passes before this one are told in
-`runs/history.rst`. Open items stand in `signoff/pending`.
+**Status: not signed off.** The ninth pass (pass10, `runs/pass10.rst`)
+is the first to reach a final database on a converged route through the
+flow's own stages, in one session. Synthesis to global route took 44
+minutes (grt_pass10_d20, 6855429: +25.8 ps setup at SS, +6.5 ps hold at
+FF, no overflow), and the detailed route converged with no violation after
+the router's iteration 11, in 3 h 27 min at 14 threads (route_pass10_d20:
+43,208 violations after iteration 0, 758 after 3). The repair on the routed
+database with new cells and a reroute (repair_pass10_d20) did not
+converge: its reroute of 173 nets met DRT-1231 four times on cells it had
+not moved and stood at 4,844 violations when it was stopped after 110
+minutes. The repair now swaps Vt only unless `ROUTE_REPAIR_REROUTE=1`
+(45b8ae5): 53 SLVT swaps took setup from -33.5 to -13.4 ps, and fill and
+GDS followed in one minute (final_pass10_d20). On that database
+`signoff run --record` passes routing (0 violations), drc (0 on the default
+draw of 55 windows; a second draw passed on the same layout without the
+swaps), lvs and ir (1.81% on VDD, 2.55% on VSS, estimates), and 18 more
+checks. Open: setup at SS (-13.4 ps, 12 endpoints, from the window's
+`bank` to `hit` registers, whose launch clock passes a clock gate and
+arrives 46 ps after the capture clock), 24 pins over the slew limit and one
+over its capacitance limit, and the own clock check's skew (83.3 ps at SS
+against 80). These have to be met with margin before the detailed route,
+since a repair on the routed database that adds cells does not fit a
+session. The passes before this one are told in `runs/history.rst`. Open
+items stand in `signoff/pending`.
 
 The refresh-postponement revision (kigoma_eco) passes its function checks
 from a patched copy (`runs/eco_function.rst`: bench at thresholds 0, 1 and
