@@ -6,6 +6,10 @@ NUM_THREADS ?= 8
 # pinned count of their own, and the router's last iteration (-1: to the end).
 ROUTE_THREADS ?= 14
 ROUTE_END_ITERATION ?= -1
+# The repair on the routed database adds and resizes cells and routes their
+# nets again only with ROUTE_REPAIR_REROUTE = 1; by default it swaps Vt
+# alone, which changes no geometry (flow/route_repair.tcl).
+ROUTE_REPAIR_REROUTE ?= 0
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SDC_FILES := constraints/clocks.sdc constraints/io.sdc constraints/scan.sdc
@@ -44,7 +48,7 @@ cts_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 spares_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 global_route_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 route_SETTINGS = NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
-route_repair_SETTINGS = NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+route_repair_SETTINGS = NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ROUTE_REPAIR_REROUTE=$(ROUTE_REPAIR_REROUTE)
 final_SETTINGS =
 gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 synth_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/settings.tcl flow/synth.tcl scripts/count_cells.py
@@ -118,6 +122,7 @@ $(KIGOMA_BUILD)/5_route.odb: $(STAMPS)/route.hash
 # Timing repair on the routed wires, extracted with the kit's rules.
 $(KIGOMA_BUILD)/5_2_repair.odb: $(STAMPS)/route_repair.hash
 	export SDC_FILES="$(TREE_SDC_FILES)" NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	  ROUTE_REPAIR_REROUTE=$(ROUTE_REPAIR_REROUTE) \
 	  OPENROAD_EXE=$(OPENROAD); $(OPENROAD_RUN_ROUTE) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
 
 # The DEF and netlist come with the final database.

@@ -92,7 +92,26 @@ puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s, %d pins 
 set unbuffered [unbuffered_outputs $block]
 puts "[llength $unbuffered] output ports driven without a buffer"
 set rerouted 0
-if {$setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || [llength $unbuffered] > 0} {
+
+# SWAPS ONLY BY DEFAULT
+# On route_pass10_d20 the resizer's 48 slew buffers and 29 resized cells
+# cost a reroute of 173 nets whose iterations 0 to 2 visit the whole block:
+# DRT-1231 restarted the router four times on pins of cells that had not
+# moved, and its violations grew to 6,279 after iteration 0 and 4,844 after
+# iteration 1 before the stage was stopped after 110 minutes
+# (runs/pass10.rst). Without ROUTE_REPAIR_REROUTE = 1 the stage therefore
+# stops after the swaps: what is left is reported, not repaired, and has to
+# be met with margin before the detailed route. An output port without its
+# buffer stops the stage, since only the reroute could add one.
+set reroute [expr {[info exists ::env(ROUTE_REPAIR_REROUTE)] && $::env(ROUTE_REPAIR_REROUTE) == 1}]
+if {!$reroute} {
+  if {[llength $unbuffered] > 0} {
+    error "output ports driven without a buffer: [join [lmap b $unbuffered {$b getName}] {, }]"
+  }
+  puts [format "no reroute (ROUTE_REPAIR_REROUTE is not 1): left for the stages before the route:\
+    setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $setup_wns $hold_wns $slew_pins]
+}
+if {$reroute && ($setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || [llength $unbuffered] > 0)} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
