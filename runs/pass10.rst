@@ -253,3 +253,46 @@ directly, not through make):
 The layout picture of these scratch files is ``runs/route_pass10.png``
 (the fill stage's picture, scaled with ImageMagick
 ``convert -resize 1400x1400 -colors 128``).
+
+Final database with Vt swaps only (final_pass10_d20)
+----------------------------------------------------
+
+The repair stage now swaps Vt only unless ``ROUTE_REPAIR_REROUTE=1``
+(45b8ae5, branch swaps_only, merged). It ran by make on a copy of this
+pass's build folder (``cp -a``, so every earlier stage's stamp held and
+only the repair redid), at 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - route_repair
+     - 2 min 39 s, 3.6 GB
+     - -33.5 ps setup (TNS -495.2 ps) at SS and +2.6 ps hold at FF on the
+       flow's extraction; 53 SLVT swaps in 11 rounds; after: -13.4 ps (TNS
+       -98.9 ps) and +2.6 ps; 24 pins over the slew limit left for the
+       stages before the route
+   * - final
+     - 48 s
+     - fill, net renames, supply connections
+   * - gds
+     - 12 s
+     -
+
+The own checks ran by make on its final database (``SCAN_DESIGN``,
+``RESET_NETLIST``, ``VT_DESIGN`` and ``CLOCK_DESIGN`` set to it), beside
+the sign-off run:
+
+- check-floorplan: pass (planned 54.1%, floorplan 53.2%, placed 54.1%;
+  16 chains hold all 14,259 flops).
+- check-scan: 16 chains shifted, 0 failures (194 s).
+- check-reset-x: 0 of 668 output bits unknown (21 s).
+- check-vt: SLVT share 8.8% of 85,631 cells.
+- check-clock: FAIL, as on the scratch final: skew 83.3 ps at SS (late
+  arrivals 263.6 to 346.9 ps over 14,275 sinks), 67.1 ps at TT, 58.2 ps at
+  FF; insertion at most 346.9 ps against 350 ps; clock-pin slew at most
+  75.8 ps. Vt swaps on data cells do not move the tree.
+- check-selftest: every own check failed on its bad input and passed on
+  its good one.
