@@ -296,3 +296,24 @@ the sign-off run:
   75.8 ps. Vt swaps on data cells do not move the tree.
 - check-selftest: every own check failed on its bad input and passed on
   its good one.
+
+The recorded whole run
+----------------------
+
+``signoff run signoff/kigoma.toml -j 11 --record`` on final_pass10_d20 took
+36 min 37 s (peak 12.8 GB) and wrote runs/signoff.csv. Excerpt:
+``runs/signoff_final_pass10.txt``. Its verdict was SIGNOFF FAIL, with 22
+checks passed. Every item of routing, drc, lvs, ir and record passed, and
+those checks failed only on pending rows with nothing left under them; the
+rows were removed after the run. What stays open:
+
+- slack: setup -13.4 ps at SS in ``func`` (12 of 29,670 endpoints,
+  0.099 ns in all), from ``g_channel[2].u_channel_scheduler.u_window.bank[9]_reg``
+  to the window's ``hit`` registers; hold +2.6 ps at FF; ``shift`` passes.
+- electrical: 24 pins over the slew limit at SS and one output over its
+  capacitance limit, in both modes.
+
+The figures equal the scratch final's except setup (-13.4 against
+-33.5 ps) and power (77.846 against 77.844 mW). A second DRC draw
+(``--seed 2``, 475 s) on this GDS passed, with 51,076 markers in 16 rules
+that stock blocks break too.

@@ -57,6 +57,16 @@ standard-cell area without macros.
      - not recorded
      - not routed
      - not recorded
+   * - final_pass10_d20
+     - 45b8ae5 (branch swaps_only)
+     - 20
+     - route_pass10_d20's database through route_repair with Vt swaps only (53 SLVT swaps, 2 min 39 s), final (48 s) and gds (12 s) by make; whole signoff run --record (36 min 37 s): 22 checks pass, routing, drc (two draws), lvs and ir pass every item; slack and electrical open; make check-clock fails on 83.3 ps skew at SS; scan, reset, Vt (8.8%), floorplan and selftest pass (runs/pass10.rst)
+     - -13.4 (sign-off)
+     - -99
+     - +2.6
+     - global route 0
+     - 0
+     - 12,651
    * - final_pass10_scratch
      - 6855429
      - 20

@@ -8,7 +8,7 @@ per-bank refresh, and returns responses to each port in order through four
 64x64 reorder macros. It is one flat ASAP7 block at 900 MHz (1111 ps) with
 full scan.
 
-![routed and filled block, scratch final of run route_pass10_d20](runs/route_pass10.png)
+![routed and filled block, run route_pass10_d20](runs/route_pass10.png)
 
 **Status: not signed off.** The ninth pass (pass10, `runs/pass10.rst`)
 is the first to reach a final database on a converged route through the
@@ -44,27 +44,27 @@ on route_d20's final database but adds 1,051 cells against the limit of
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`) and commit. The "scratch final" of route_pass10_d20 is its converged route put through the final stage's script (fill, net renames, supply connections) and the GDS merge outside the flow, without the repair on the routed database, and judged by a whole `signoff run` through a copy of the configuration (`runs/pass10.rst`): it is no sign-off and is not in runs/signoff.csv. Figures through the register-file macros
+Figures name their run (see `runs/runs.rst`) and commit. final_pass10_d20 is the ninth pass's final database, built by make at 45b8ae5 with the repair on the routed database swapping Vt only, and judged by a whole `signoff run --record` (`runs/pass10.rst`). Figures through the register-file macros
 rest on their typical-only models and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, ef3558d |
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, ef3558d |
-| setup at SS, 1111 ps | slack not negative | -33.5 ps in `func`, 23 of 29,670 endpoints, 0.495 ns in all (open; no routed repair); `shift` passes | signoff `slack`, whole run on the route_pass10_d20 scratch final, 6855429 |
+| setup at SS, 1111 ps | slack not negative | -13.4 ps in `func`, 12 of 29,670 endpoints, 0.099 ns in all (open); `shift` passes | signoff `slack`, recorded whole run on final_pass10_d20, 45b8ae5 |
 | hold at FF | slack not negative | +2.6 ps | signoff `slack`, same run |
-| clock insertion | at most 350 ps | 346.9 ps at SS, 267.2 ps at TT, 223.3 ps at FF, equal in `func` and `shift` | own clock check on the route_pass10_d20 scratch final, 6855429 |
-| clock skew | within 80 ps | 83.3 ps at SS (open), 67.1 ps at TT, 58.2 ps at FF, over 14,275 sinks with the 16 macro clock pins | own clock check on the route_pass10_d20 scratch final, 6855429 |
-| cells | about 50,000 first estimated, ceiling 100,000; 74,431 planned at freeze (completion unit 23,657, windows 19,018, ingress ports 11,001, bank states 7,588; `doc/plan.rst`, Sizes and margins) | 74,431 synthesized; 85,631 on the routed block without taps, fill and decap | signoff `size`; own Vt check on the route_pass10_d20 scratch final, 6855429 |
-| starting utilization | 54% | 54.1% planned; standard-cell area 12,651 um2 routed | signoff `size` on the route_pass10_d20 scratch final |
-| SLVT share | at most 32% of cells | 8.7% of 85,631 cells (tap, fill and decap not counted) | own Vt check on the route_pass10_d20 scratch final, 6855429 |
-| routing layers | signals M1 to M7 | M2 to M7; 0 violations, 0 shorts, 0 opens; 873,765 um | signoff `routing`, whole run on the route_pass10_d20 scratch final, 6855429 |
-| DRC and LVS | clean | drc: 0 violations on two draws of 55 windows (default and `--seed 2`); lvs: 0 shorts, 0 opens | signoff `drc`, `lvs` on the route_pass10_d20 scratch final, 6855429 |
-| power | no limit | 77.8 mW on the bench's workload at 900 MHz, 48.5 mW of it the macros' stated figures; estimate | signoff `power` on the route_pass10_d20 scratch final, 6855429 |
-| static IR drop | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; estimate | signoff `ir` on the route_pass10_d20 scratch final, 6855429 |
-| port budgets, exceptions, clocks | the specification's | sdc, constrained, exceptions and clocks pass in both modes | signoff whole run on the route_pass10_d20 scratch final, 6855429 |
-| scan | 16 chains, full scan | 16 chains shifted their patterns, 0 failures | own scan check on the route_pass10_d20 scratch final, 6855429 |
-| reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | own reset check on the route_pass10_d20 scratch final, 6855429 |
+| clock insertion | at most 350 ps | 346.9 ps at SS, 267.2 ps at TT, 223.3 ps at FF, equal in `func` and `shift` | `make check-clock` on final_pass10_d20, 45b8ae5 |
+| clock skew | within 80 ps | 83.3 ps at SS (open), 67.1 ps at TT, 58.2 ps at FF, over 14,275 sinks with the 16 macro clock pins | `make check-clock` on final_pass10_d20, 45b8ae5 |
+| cells | about 50,000 first estimated, ceiling 100,000; 74,431 planned at freeze (completion unit 23,657, windows 19,018, ingress ports 11,001, bank states 7,588; `doc/plan.rst`, Sizes and margins) | 74,431 synthesized; 85,631 on the routed block without taps, fill and decap | signoff `size`; `make check-vt` on final_pass10_d20, 45b8ae5 |
+| starting utilization | 54% | 54.1% planned, 53.2% at the floorplan, 54.1% placed | `make check-floorplan`, 45b8ae5 |
+| SLVT share | at most 32% of cells | 8.8% of 85,631 cells (tap, fill and decap not counted) | `make check-vt` on final_pass10_d20, 45b8ae5 |
+| routing layers | signals M1 to M7 | M2 to M7; 0 violations, 0 shorts, 0 of 85,561 nets open; 873,765 um | signoff `routing`, recorded whole run on final_pass10_d20, 45b8ae5 |
+| DRC and LVS | clean | drc: 0 violations on the default draw of 55 windows, and on a second draw (`--seed 2`); lvs: 0 shorts, 0 opens | signoff `drc`, `lvs` on final_pass10_d20, 45b8ae5 |
+| power | no limit | 77.8 mW on the bench's workload at 900 MHz, 48.5 mW of it the macros' stated figures; estimate | signoff `power` on final_pass10_d20, 45b8ae5 |
+| static IR drop | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; estimate | signoff `ir` on final_pass10_d20, 45b8ae5 |
+| port budgets, exceptions, clocks | the specification's | sdc, constrained, exceptions and clocks pass in both modes | signoff recorded whole run on final_pass10_d20, 45b8ae5 |
+| scan | 16 chains, full scan | 16 chains shifted their patterns, 0 failures | `make check-scan` on final_pass10_d20, 45b8ae5 |
+| reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x` on final_pass10_d20, 45b8ae5 |
 | function | bench, coverage, mutants | pass; mutants 30 of 30 and 20 of 20 on the default draw | signoff `mutants` in the same run |
 | ECO | at most 400 cells | 1,051 cells added by the ECO stage on route_d20's final database, 83 of them on spares, because the base has no ungated entry match to reuse (open) | `runs/eco_stage_dev.rst`, 07d266f |
 
