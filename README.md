@@ -23,12 +23,16 @@ not moved and stood at 4,844 violations when it was stopped after 110
 minutes. The repair now swaps Vt only unless `ROUTE_REPAIR_REROUTE=1`
 (45b8ae5): 53 SLVT swaps took setup from -33.5 to -13.4 ps, and fill and
 GDS followed in one minute (final_pass10_d20). On that database
-`signoff run --record` passes routing (0 violations), drc (0 on the default
-draw of 55 windows; a second draw passed on the same layout without the
-swaps), lvs and ir (1.81% on VDD, 2.55% on VSS, estimates), and 18 more
-checks. Open: setup at SS (-13.4 ps, 12 endpoints, from the window's
-`bank` to `hit` registers, whose launch clock passes a clock gate and
-arrives 46 ps after the capture clock), 24 pins over the slew limit and one
+`signoff run --record` (36 min 37 s; `runs/signoff_final_pass10.txt`)
+passes every item of routing (0 violations), drc (0 on the default draw of
+55 windows, and 0 on a second draw with `--seed 2`), lvs and ir (1.81% on
+VDD, 2.55% on VSS, estimates), and 22 further checks pass; the verdict was
+SIGNOFF FAIL because the pending rows of those four checks and of record
+had nothing left under them; they have been removed since, and no whole
+run has been made after that. Open: setup at SS (-13.4 ps, 12 endpoints,
+from the window's `bank` to `hit` registers, whose launch clock passes a
+clock gate and arrived 46 ps after the capture clock on the worst such path
+before the swaps), 24 pins over the slew limit and one
 over its capacitance limit, and the own clock check's skew (83.3 ps at SS
 against 80). These have to be met with margin before the detailed route,
 since a repair on the routed database that adds cells does not fit a
