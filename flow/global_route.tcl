@@ -70,10 +70,13 @@ puts "global route took [expr {[clock seconds] - $start}] s"
 # capped here, because each of its iterations recomputes the whole design's
 # required times (about 1.5 s at this size, and the tree stage's repair took
 # 82 minutes). What is left goes to the repair on the routed database.
-# Slew is repaired with a margin: on route_d20, repaired to the limit here,
-# the detailed route left 2,934 pins over the 0.32 ns limit at SS, on wires
-# longer than the guides.
-set slew_margin_percent 15
+# Slew and load are repaired with margins for the routed wires, which are
+# longer than the guides. On route_d20, repaired to the limit here, the
+# detailed route left 2,934 pins over the 0.32 ns limit at SS. With 15% on
+# route_pass10_d20 it left 24, up to 0.351 ns (29% over this stage's
+# target), and one output 6% over its capacitance limit.
+set slew_margin_percent 25
+set cap_margin_percent 10
 
 # Setup and hold keep margins for the loss from these parasitics to the
 # extracted routed wires, measured on route2_d20: setup went from -21.8 to
@@ -92,7 +95,7 @@ set setup_margin_ps 10
 set hold_margin_ps 10
 set start [clock seconds]
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin_percent
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -125,14 +128,17 @@ puts "repair on routed wires took [expr {[clock seconds] - $start}] s"
 # estimate to the routed wires, and the repair on the routed database then
 # needed 395 SLVT swaps and the resizer, whose new cells cost a reroute.
 # Here, on the final global routes, the data cells of every path under a
-# 50 ps setup margin take their SLVT twins (same footprint and pins, so
-# neither placement nor routes change), at most 6,000 cells, which keeps
-# the SLVT share under 16% against the flow's 32% bound (7.8% on route_d20).
+# 65 ps setup margin take their SLVT twins (same footprint and pins, so
+# neither placement nor routes change), at most 8,000 cells, which keeps
+# the SLVT share under 20% against the flow's 32% bound (8.8% on
+# final_pass10_d20). route_pass10_d20 lost 59 ps from this stage's report
+# to its extracted wires, and the swaps time without pessimism removal,
+# which on the worst paths takes 10 to 18 ps off the margin.
 # The parasitics are estimated again after each round of swaps
 # (flow/slvt_swaps.tcl). Faster data cells can only lower hold slack, so a swapped cell on a hold
 # path left under 5 ps at the hold corner takes its LVT cell back.
-set slvt_margin_ps 50
-set slvt_max_swaps 6000
+set slvt_margin_ps 65
+set slvt_max_swaps 8000
 set hold_floor_ps 5
 set start [clock seconds]
 estimate_parasitics -global_routing
