@@ -65,7 +65,7 @@ global_route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/4_1_spares.odb flow/s
 route_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_1_grt.odb flow/settings.tcl flow/route.tcl flow/route_retry.tcl \
   flow/report.tcl $(SDC_FILES)
 route_repair_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_route.odb flow/settings.tcl flow/route_repair.tcl flow/route_retry.tcl \
-  flow/extract.tcl flow/report.tcl flow/slvt_swaps.tcl flow/port_buffers.tcl \
+  flow/extract.tcl flow/report.tcl flow/slvt_swaps.tcl flow/routed_swaps.tcl flow/port_buffers.tcl \
   $(SDC_FILES)
 final_INPUTS = constraints/flow.sdc $(KIGOMA_BUILD)/5_2_repair.odb flow/settings.tcl flow/final.tcl flow/report.tcl $(SDC_FILES)
 gds_INPUTS = $(KIGOMA_BUILD)/6_final.def flow/flow.mk

@@ -3,6 +3,7 @@ source flow/report.tcl
 source flow/route_retry.tcl
 source flow/slvt_swaps.tcl
 source flow/port_buffers.tcl
+source flow/routed_swaps.tcl
 
 set build build/kigoma
 set reports $build/reports/route_repair
@@ -60,11 +61,42 @@ puts "before repair:"
 file mkdir $reports/before
 set before [report_stage_timing $reports/before]
 
+# CLOCK SPREAD
+# The clock trim aligns each gated group's mean arrival, so the far sinks of
+# a deep gated subtree arrive late: on final_pass10_d20 the completion
+# unit's entry registers behind clock_trim_369 set the spread at SS to
+# 83.3 ps against the 80 ps bound. The clock gates and trim buffers ahead of
+# the late sinks take their SLVT twins first, since every later step times
+# against the clock that this leaves.
+set target_ps 3
+set hold_floor_ps 2
+set spread_bound_ps 78
+set clock_swaps [speed_late_clock_sinks "late clock sinks" $spread_bound_ps $hold_floor_ps]
+
 # SETUP BY THRESHOLD VOLTAGE
 # Cells on failing setup paths at the slow corner take their SLVT twins
 # (flow/slvt_swaps.tcl); the twin has the same footprint and pins, so the
-# extracted parasitics stay valid.
-lassign [swap_failing_paths "first swaps"] swapped rounds
+# extracted parasitics stay valid. The registers and clock gates of paths
+# that are still short follow, and last the capture clock is delayed
+# (flow/routed_swaps.tcl). On final_pass10_d20's route the data swaps left
+# -13.4 ps on paths from the channel-2 window's bank registers, whose
+# launch clock passes a gate and arrives about 44 ps after the capture clock.
+lassign [swap_failing_paths "first swaps" $target_ps] swapped rounds
+set register_swaps [swap_failing_registers "register swaps" $target_ps $hold_floor_ps]
+set capture_delays [delay_failing_captures "capture clock" $target_ps $hold_floor_ps $spread_bound_ps]
+
+# SLEW AND LOAD
+# A pin over its slew or capacitance limit has its driver swapped. On
+# final_pass10_d20's route six drivers carried all 24 pins over the slew
+# limit.
+set driver_swaps [swap_slow_edge_drivers "slow edges" $hold_floor_ps]
+set out [open $reports/vt_swaps.txt w]
+foreach {step cells} [list clock $clock_swaps register $register_swaps capture $capture_delays driver $driver_swaps] {
+  foreach inst $cells {
+    puts $out "$step [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $out
 
 proc write_net_list {path nets} {
   set out [open $path w]
@@ -274,6 +306,11 @@ set out [open $reports/repair.txt w]
 puts $out [format "before: setup %.1f ps TNS %.1f ps at %s, hold %.1f ps TNS %.1f ps at %s" \
   {*}[lrange $before 0 1] $setup_corner {*}[lrange $before 2 3] $hold_corner]
 puts $out "SLVT swaps: $swapped in $rounds rounds; nets routed again: $rerouted"
+puts $out "clock cells to SLVT: [llength $clock_swaps]; registers and clock gates to SLVT: [llength $register_swaps];\
+  leaf buffers to LVT: [llength $capture_delays]; drivers to SLVT: [llength $driver_swaps] (vt_swaps.txt)"
+puts $out [format "clock spread at %s: %.1f ps; pins over their slew limit: %d; over their capacitance limit: %d" \
+  $setup_corner [expr {[lindex [clock_spread] 1] - [lindex [clock_spread] 0]}] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 puts $out [format "after: setup %.1f ps TNS %.1f ps at %s, hold %.1f ps TNS %.1f ps at %s" \
   {*}[lrange $after 0 1] $setup_corner {*}[lrange $after 2 3] $hold_corner]
 close $out
