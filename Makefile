@@ -35,19 +35,23 @@ bench:
 	signoff run signoff/kigoma.toml --only lock,design,bench --out build/signoff/bench
 
 # FULL SIGN-OFF
-# Rebuilds to GDS and the hand-off views, runs the sign-off command and then
-# the project's own checks on the final layout, and fails at the end if any
-# of them failed.
+# Rebuilds to GDS and the hand-off views, then runs the sign-off command,
+# which records its figures in runs/signoff.csv, and beside it the project's
+# own checks on the final layout. It fails at the end if any of them failed.
 FINAL_CHECKS := check-floorplan check-scan check-reset-x check-vt check-clock check-selftest
+SIGNOFF_JOBS ?= 11
 
 signoff:
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/kigoma.toml --out build/signoff/kigoma || status=1; \
+	signoff run signoff/kigoma.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/kigoma \
+	  > build/signoff_kigoma.log 2>&1 & whole=$$!; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) $$check SCAN_DESIGN=build/kigoma/6_final.odb RESET_NETLIST=build/kigoma/6_final.v \
 	    VT_DESIGN=build/kigoma/6_final.odb CLOCK_DESIGN=build/kigoma/6_final.odb || status=1; \
 	done; \
+	wait $$whole || status=1; \
+	cat build/signoff_kigoma.log; \
 	exit $$status
 
 clean:
