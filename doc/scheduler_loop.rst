@@ -36,12 +36,20 @@ function is unchanged cycle for cycle.
      - sign-off's extraction of the routed block
      - +30.1 ps (channel 2); +52.1, +76.6 and +78.1 ps in channels 3, 1
        and 0
+   * - final_pass10_d20
+     - 45b8ae5
+     - sign-off's extraction of the routed block
+     - +48.5 ps (channel 2); +52.9, +55.5 and +124.5 ps in channels 3, 0
+       and 1
 
 No routed run exists from before ef3558d. route_d20's route was capped at
 the router's first iteration and still had open violations, so its wires
 are close to, but not, a finished route. The route_d20 figures were read
 with ``report_checks`` on its final database and the SS parasitics of its
-whole sign-off run.
+whole sign-off run. final_pass10_d20 is the first converged route (0
+violations). Its figures are the ``slack_max`` of the ``bank_ready`` flops'
+D pins on its final database, with the SS parasitics of its recorded whole
+run and the project's SDC files.
 
 Postponement term (refresh-postponement ECO)
 --------------------------------------------

@@ -317,3 +317,106 @@ The figures equal the scratch final's except setup (-13.4 against
 -33.5 ps) and power (77.846 against 77.844 mW). A second DRC draw
 (``--seed 2``, 475 s) on this GDS passed, with 51,076 markers in 16 rules
 that stock blocks break too.
+
+Vt-only repair with clock and register swaps (trial)
+----------------------------------------------------
+
+The data swaps stopped at -13.4 ps because every data cell of the failing
+paths was already SLVT. The paths start at the channel-2 window's bank
+registers, whose clock passes ``delaybuf_13_clk``, ``clkbuf_leaf_49_clk``
+and the clock gate ``_130653_`` and reaches them at 299.3 ps, while the
+``hit`` registers are clocked at 255.7 ps. The clock check's spread had a
+different cause. The earliest sinks are the register files' write clocks
+(263.6 ps), and the latest are 44 of the completion unit's entry registers
+(up to 346.9 ps) behind ``clock_trim_369`` and the gate ``_130532_``: the trim
+aligns a gated group's mean arrival, so the far end of a three-level gated
+subtree comes out late.
+
+The routed repair now takes four more steps, all without a change of
+footprint (flow/routed_swaps.tcl, 1aa3c2a):
+
+1. The LVT clock cells (trim buffers and clock gates) ahead of every sink
+   more than 78 ps after the earliest sink take their SLVT twins.
+2. After the data swaps, the capture and launch registers of each path
+   under 3 ps, and the LVT clock cells ahead of the launch register, take
+   their SLVT twins, round by round.
+3. The leaf buffer of each capture register still under 3 ps takes its LVT
+   twin, which clocks it later.
+4. The driver of each pin over its slew or capacitance limit takes its SLVT
+   twin.
+
+Each step is taken back if it leaves setup no better or hold under 2 ps. It
+ran as a trial on route_pass10_d20's routed database, from a worktree of the
+new scripts with the stage's own command (not by make, because the global
+route of this pass came from older scripts), at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - before
+     -
+     - -33.5
+     - +2.6
+   * - late clock sinks
+     - 7 (4 trim buffers, 3 gates)
+     -
+     -
+   * - data swaps
+     - 55
+     -
+     -
+   * - registers and gates, 3 rounds
+     - 23
+     - -2.1
+     - +2.6
+   * - capture leaf buffers to LVT
+     - 2
+     - +3.1
+     - +2.6
+   * - slow-edge drivers
+     - 6
+     - +3.1
+     - +2.6
+
+The stage took 4 min 19 s (3.6 GB). The 24 slew pins came from six drivers
+and are all gone. One pin stays over its capacitance limit: ``_101074_``
+(AOI21x1) drives 22.45 fF of wire to loads about 90 um away, and its SLVT
+twin has the same 23.04 fF limit. The spread at SS fell from 83.3 to
+76.6 ps on the flow's extraction.
+
+The final stage then ran on the trial's database, and sign-off's timing
+group ran on that final database (``--only timing``, its own folder, not a
+sign-off). Every slack item passed, so the only failure left there is the
+pending row ``kigoma:slack`` with nothing under it. Electrical passed every
+slew item and failed the one capacitance pin at each corner and mode
+(24.36 fF at SS, 24.74 fF at FF). Its figures were setup +3.1 ps and hold
++2.6 ps, as on the flow's extraction. The clock check
+(``scripts/clock_check.py`` on the trial's final database) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest sink (ps)
+     - latest sink (ps)
+     - skew (ps)
+   * - SS
+     - 263.6
+     - 340.3
+     - 76.6
+   * - TT
+     - 200.1
+     - 261.6
+     - 61.5
+   * - FF
+     - 165.1
+     - 219.8
+     - 54.8
+
+The trial is no sign-off: its global route came from the scripts before
+f24c6c4, so no single commit rebuilds it, and the capacitance pin is open.
+The scripts went into the tenth pass (runs/pass11.rst).

@@ -57,6 +57,16 @@ standard-cell area without macros.
      - not recorded
      - not routed
      - not recorded
+   * - repair_swaps_trial
+     - 1aa3c2a
+     - 20
+     - trial of the routed repair with clock, register and driver swaps on route_pass10_d20's database (stage command in a worktree, not by make, 6 threads, 4 min 19 s): 93 cells change Vt, no wire moves; final stage on it; signoff --only timing: slack passes every item, electrical leaves one capacitance pin (_101074_/Y, 24.4 fF against 23.0 fF at SS), slew passes (runs/pass10.rst)
+     - +3.1 (flow's extraction)
+     - 0
+     - +2.6
+     - global route 0
+     - 0
+     - 12,651
    * - final_pass10_d20
      - 45b8ae5 (branch swaps_only)
      - 20
