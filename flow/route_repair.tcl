@@ -119,8 +119,9 @@ proc write_net_list {path nets} {
 set setup_wns [sta::worst_slack -max -scene $setup_corner]
 set hold_wns [sta::worst_slack -min -scene $hold_corner]
 set slew_pins [sta::max_slew_violation_count]
-puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s, %d pins over their slew limit" \
-  $setup_wns $setup_corner $hold_wns $hold_corner $slew_pins]
+set cap_pins [sta::max_capacitance_violation_count]
+puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s, %d pins over their slew limit, %d over their capacitance limit" \
+  $setup_wns $setup_corner $hold_wns $hold_corner $slew_pins $cap_pins]
 set unbuffered [unbuffered_outputs $block]
 puts "[llength $unbuffered] output ports driven without a buffer"
 set rerouted 0
@@ -141,9 +142,10 @@ if {!$reroute} {
     error "output ports driven without a buffer: [join [lmap b $unbuffered {$b getName}] {, }]"
   }
   puts [format "no reroute (ROUTE_REPAIR_REROUTE is not 1): left for the stages before the route:\
-    setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $setup_wns $hold_wns $slew_pins]
+    setup %.1f ps, hold %.1f ps, %d pins over their slew limit, %d over their capacitance limit" \
+    $setup_wns $hold_wns $slew_pins $cap_pins]
 }
-if {$reroute && ($setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || [llength $unbuffered] > 0)} {
+if {$reroute && ($setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || $cap_pins > 0 || [llength $unbuffered] > 0)} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
