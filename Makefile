@@ -36,8 +36,8 @@ bench:
 
 # FULL SIGN-OFF
 # Rebuilds to GDS and the hand-off views, then runs the sign-off command,
-# which records its figures in runs/signoff.csv, and beside it the project's
-# own checks on the final layout. It fails at the end if any of them failed.
+# which records its figures in runs/signoff.csv, and beside it the timing
+# reports of the views and the project's own checks on the final layout. It fails at the end if any of them failed.
 FINAL_CHECKS := check-floorplan check-scan check-reset-x check-vt check-clock check-selftest
 SIGNOFF_JOBS ?= 11
 
@@ -46,6 +46,7 @@ signoff:
 	status=0; \
 	signoff run signoff/kigoma.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/kigoma \
 	  > build/signoff_kigoma.log 2>&1 & whole=$$!; \
+	$(MAKE) view-reports || status=1; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) $$check SCAN_DESIGN=build/kigoma/6_final.odb RESET_NETLIST=build/kigoma/6_final.v \
 	    VT_DESIGN=build/kigoma/6_final.odb CLOCK_DESIGN=build/kigoma/6_final.odb || status=1; \

@@ -119,6 +119,10 @@ loaded alone, so that no other corner's delays reach it.
      - ``views/kigoma_slow.lib``, ``views/kigoma_fast.lib``,
        ``views/kigoma_typical.lib``
      - ``make views``
+   * - setup, hold, slew and load reports, one file per mode and corner
+     - ``views/timing_MODE_CORNER.rpt`` (for example
+       ``views/timing_func_slow.rpt``)
+     - ``make view-reports`` (run by ``make signoff``)
 
 Assumptions behind the views and the figures in the README:
 
@@ -130,8 +134,8 @@ Assumptions behind the views and the figures in the README:
 - The parasitics come from one extraction with the kit's rules, which
   carry one set of values, so the same file serves every corner.
 
-Not yet provided: views of the refresh-postponement revision, parasitics
-extracted per corner, and the timing and drop reports next to the views;
-the timing and drop reports of a sign-off run stand in
-``build/signoff/kigoma``. No view of the current pass has been written yet:
-the last views came from route_d20.
+Not yet provided: views of the refresh-postponement revision, and drop
+reports next to the views. The drop reports of a sign-off run stand in
+``build/signoff/kigoma/ir``. Each timing report is written in a session of
+its own corner and mode, on the view's parasitics and with the sign-off
+constraints, driving cell included.

@@ -24,7 +24,7 @@ OPENROAD_RUN = set -o pipefail; mkdir -p $(LOGS); QT_QPA_PLATFORM=offscreen \
 OPENROAD_RUN_ROUTE = set -o pipefail; mkdir -p $(LOGS); QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
-.PHONY: synth floorplan global_place place cts spares global_route route route_repair final gds views check-floorplan check-global FORCE
+.PHONY: synth floorplan global_place place cts spares global_route route route_repair final gds views view-reports check-floorplan check-global FORCE
 .DELETE_ON_ERROR:
 
 synth: $(KIGOMA_BUILD)/1_synth.v
@@ -186,3 +186,12 @@ $(VIEWS)/kigoma_%.sdc: $(KIGOMA_BUILD)/6_final.odb flow/views.tcl $(SDC_FILES)
 
 $(VIEWS)/kigoma_%.lib: $(VIEWS)/kigoma.spef flow/views.tcl $(SDC_FILES)
 	set -o pipefail; VIEW=$* SIGNOFF_MODE=func $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_lib_$*.log
+
+# Setup, hold, slew and load reports for each mode and corner, next to the
+# views (timing_MODE_CORNER.rpt).
+VIEW_MODES := func shift
+view-reports: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing_$(mode)_$(corner).rpt))
+
+$(VIEWS)/timing_%.rpt: $(VIEWS)/kigoma.spef flow/views.tcl $(SDC_FILES)
+	set -o pipefail; VIEW=report SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_report_$*.log

@@ -11,6 +11,8 @@ set view $::env(VIEW)
 # other corner's delays leak into it.
 if {$view in {slow fast typical}} {
   read_kit_liberty [list $view]
+} elseif {$view eq "report"} {
+  read_kit_liberty [list $::env(REPORT_CORNER)]
 } else {
   read_kit_liberty [list typical]
 }
@@ -35,6 +37,22 @@ set ::clock_tree_built 1
 if {$view eq "sdc"} {
   read_flow_sdc
   write_sdc -no_timestamp $views/kigoma_$::env(SIGNOFF_MODE).sdc
+  exit
+}
+
+# TIMING REPORTS
+# One corner and one mode a session, on the view's parasitics and with the
+# constraints as the block is signed off.
+if {$view eq "report"} {
+  read_flow_sdc
+  read_spef $views/kigoma.spef
+  set name $views/timing_$::env(SIGNOFF_MODE)_$::env(REPORT_CORNER).rpt
+  report_worst_slack -max -digits 1 > $name
+  report_worst_slack -min -digits 1 >> $name
+  report_tns -digits 1 >> $name
+  report_check_types -max_slew -max_capacitance -violators >> $name
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $name
+  report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $name
   exit
 }
 

@@ -116,7 +116,8 @@ The build folder is `build/`; a link to a cache folder is fine.
 | `make place` | synthesis, floorplan and placement with timing repair |
 | `make gds` | on to the clock tree, spare gates, routing, repair on the routed wires, fill and the GDS; the detailed route runs to the end by default (`ROUTE_END_ITERATION=-1`; 3 h 27 min at 14 threads for route_pass10_d20), and `ROUTE_END_ITERATION=0` gives the capped route of route_d20 and route2_d20; the route writes a checkpoint after every router iteration and, started again with unchanged inputs, continues from the newest one; the repair on the routed wires swaps Vt only, and `ROUTE_REPAIR_REROUTE=1` lets it add and resize cells and route their nets again |
 | `make views` | hand-off views: abstract LEF, netlist, SPEF, SDC for each mode, Liberty for each corner |
-| `make signoff` | rebuilds to GDS and the views, runs `signoff run` whole and the own checks on the final layout |
+| `make view-reports` | setup, hold, slew and load reports for each mode and corner, next to the views |
+| `make signoff` | rebuilds to GDS and the views, runs `signoff run` whole with `--record` (`SIGNOFF_JOBS`, default 11), and beside it the view reports and the own checks on the final layout |
 | `make model` | the Murphi models |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make eco-trial` | synthesizes the refresh-postponement patch against the base |
