@@ -62,3 +62,87 @@ Synthesis, floorplan and global placement gave byte-equal files to pass10's.
 From detailed placement on, the databases differ in their bytes while the
 reported figures agree, so the flow repeats its figures at pinned thread
 counts but not its databases bit for bit.
+
+Detailed route (route_pass11_d20)
+---------------------------------
+
+The route ran to the end at 14 threads in 2 h 53 min 34 s of stage time
+(2 h 49 min 32 s in the router), with a peak of 37.9 GB, and converged
+with no violation after iteration 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it (route_pass11_d20)
+     - route_pass10_d20
+   * - 0
+     - 43,229
+     - 43,208
+   * - 1
+     - 10,183
+     - 10,206
+   * - 2
+     - 8,641
+     - 8,669
+   * - 3
+     - 533
+     - 758
+   * - 4
+     - 77
+     - 235
+   * - 5
+     - 59
+     - 71
+   * - 6 to 10
+     - 32, 17, 11, 11, 11
+     - 28, 6, 6, 2, 2
+   * - 11
+     - 0
+     - 0
+
+Iteration 0 took 25 min, iterations 1 and 2 about half an hour each, and
+iteration 11 (stubborn tiles) 16 min. The routed block has 873,722 um of
+wire, 1,210,759 vias and no antenna violation. Iteration 0 still leaves
+more than 40,000 violations, so the routability target of finding 1 is
+unchanged.
+
+Repair on the routed database
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - before (extracted routed wires)
+     -
+     - -3.4 (TNS -15.9)
+     - +1.6
+   * - late clock sinks (spread 79.9 to 77.9 ps)
+     - 4 (2 trim buffers, 2 gates)
+     -
+     -
+   * - data swaps
+     - 2
+     -
+     -
+   * - registers and gates, 1 round
+     - 12
+     - +3.9
+     - +1.6
+   * - capture leaf buffers to LVT
+     - 0
+     - +3.9
+     - +1.6
+   * - slow-edge drivers
+     - 0 (no pin over a limit)
+     - +3.9
+     - +1.6
+
+The margins before the route served: the routed block lost 61 ps of setup
+from the global-route stage's report (+57.2 to -3.4 ps, route_pass10_d20:
+59 ps), and no pin was over its slew or capacitance limit. The failing
+paths were again the channel-2 window's ``bank`` to ``hit`` paths.
