@@ -85,13 +85,17 @@ lassign [swap_failing_paths "first swaps" $target_ps] swapped rounds
 set register_swaps [swap_failing_registers "register swaps" $target_ps $hold_floor_ps]
 set capture_delays [delay_failing_captures "capture clock" $target_ps $hold_floor_ps $spread_bound_ps]
 
+# HOLD AT EVERY CORNER
+set hold_swaps [speed_hold_captures "hold captures" $hold_floor_ps]
+
 # SLEW AND LOAD
 # A pin over its slew or capacitance limit has its driver swapped. On
 # final_pass10_d20's route six drivers carried all 24 pins over the slew
 # limit.
 set driver_swaps [swap_slow_edge_drivers "slow edges" $hold_floor_ps]
 set out [open $reports/vt_swaps.txt w]
-foreach {step cells} [list clock $clock_swaps register $register_swaps capture $capture_delays driver $driver_swaps] {
+foreach {step cells} [list clock $clock_swaps register $register_swaps capture $capture_delays hold $hold_swaps \
+    driver $driver_swaps] {
   foreach inst $cells {
     puts $out "$step [$inst getName] [[$inst getMaster] getName]"
   }
@@ -117,11 +121,11 @@ proc write_net_list {path nets} {
 # resizes or moves lose their wires and are routed again; every other net
 # keeps its detailed route.
 set setup_wns [sta::worst_slack -max -scene $setup_corner]
-set hold_wns [sta::worst_slack -min -scene $hold_corner]
+set hold_wns [worst_hold]
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
-puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s, %d pins over their slew limit, %d over their capacitance limit" \
-  $setup_wns $setup_corner $hold_wns $hold_corner $slew_pins $cap_pins]
+puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s and %s, %d pins over their slew limit, %d over their capacitance limit" \
+  $setup_wns $setup_corner $hold_wns $hold_corner $setup_corner $slew_pins $cap_pins]
 set unbuffered [unbuffered_outputs $block]
 puts "[llength $unbuffered] output ports driven without a buffer"
 set rerouted 0
@@ -309,7 +313,9 @@ puts $out [format "before: setup %.1f ps TNS %.1f ps at %s, hold %.1f ps TNS %.1
   {*}[lrange $before 0 1] $setup_corner {*}[lrange $before 2 3] $hold_corner]
 puts $out "SLVT swaps: $swapped in $rounds rounds; nets routed again: $rerouted"
 puts $out "clock cells to SLVT: [llength $clock_swaps]; registers and clock gates to SLVT: [llength $register_swaps];\
-  leaf buffers to LVT: [llength $capture_delays]; drivers to SLVT: [llength $driver_swaps] (vt_swaps.txt)"
+  leaf buffers to LVT: [llength $capture_delays]; clock cells for hold to SLVT: [llength $hold_swaps];\
+  drivers to SLVT: [llength $driver_swaps] (vt_swaps.txt)"
+puts $out [format "hold at %s: %.1f ps" $setup_corner [sta::worst_slack -min -scene $setup_corner]]
 puts $out [format "clock spread at %s: %.1f ps; pins over their slew limit: %d; over their capacitance limit: %d" \
   $setup_corner [expr {[lindex [clock_spread] 1] - [lindex [clock_spread] 0]}] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

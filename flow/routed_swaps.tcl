@@ -8,8 +8,11 @@ proc worst_setup {} {
   return [sta::worst_slack -max -scene $::setup_corner]
 }
 
+# Sign-off checks hold at every corner. At SS an input port's budget counts
+# from the tree's mean arrival, so a scan input into a late register can
+# miss hold there and pass at FF (pass11: -4.2 ps at SS, +1.6 ps at FF).
 proc worst_hold {} {
-  return [sta::worst_slack -min -scene $::hold_corner]
+  return [expr {min([sta::worst_slack -min -scene $::hold_corner], [sta::worst_slack -min -scene $::setup_corner])}]
 }
 
 proc swap_to_slvt {insts} {
@@ -167,6 +170,43 @@ proc delay_failing_captures {label target_ps hold_floor_ps spread_max_ps} {
       $label $round [llength $ends] $target_ps [llength $swapped] $setup_after $hold_after]
   }
   return $kept
+}
+
+# EARLIER CAPTURE CLOCK FOR HOLD
+# The LVT clock cells (clock gates and trim buffers) ahead of each register
+# whose hold slack is under the floor at either corner take their SLVT
+# twins.
+proc speed_hold_captures {label hold_floor_ps} {
+  set setup_before [worst_setup]
+  set hold_before [worst_hold]
+  set cells {}
+  set ends 0
+  foreach corner [list $::setup_corner $::hold_corner] {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $hold_floor_ps] {
+      incr ends
+      set capture [sta::sta_to_db_inst [[$end pin] instance]]
+      set clock [$capture findITerm CLK]
+      if {$clock eq "NULL"} {
+        continue
+      }
+      foreach cell [clock_path_cells $clock] {
+        dict set cells [$cell getName] $cell
+      }
+    }
+  }
+  set swapped [swap_to_slvt [dict values $cells]]
+  set setup_after [worst_setup]
+  set hold_after [worst_hold]
+  if {[llength $swapped] > 0 && ($hold_after <= $hold_before || $setup_after < min($setup_before, 0))} {
+    swap_back $swapped
+    puts [format "%s: %d clock cells swapped and taken back (setup %.1f to %.1f ps, hold %.1f to %.1f ps)" \
+      $label [llength $swapped] $setup_before $setup_after $hold_before $hold_after]
+    return {}
+  }
+  puts [format "%s: %d hold endpoints under %.1f ps, %d clock cells swapped, hold %.1f to %.1f ps, setup %.1f ps" \
+    $label $ends $hold_floor_ps [llength $swapped] $hold_before $hold_after $setup_after]
+  return $swapped
 }
 
 # DRIVERS OF SLOW EDGES
