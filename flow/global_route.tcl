@@ -17,8 +17,8 @@ set_kit_rc
 set_kit_padding
 set block [ord::get_db_block]
 
-# OUTPUT PORT BUFFERS
-# The scan reorder of the tree stage leaves the scan_out ports without their
+# PORT BUFFERS
+# The scan reorder of the tree stage leaves the scan ports without their
 # buffers (flow/port_buffers.tcl). They are put back before the global
 # route, so that their nets are routed with all others and the repair on the
 # routed database does not have to route them.
@@ -30,7 +30,15 @@ if {[llength [unbuffered_outputs $block]] > 0} {
   error "output ports still without a buffer: [join [lmap b [unbuffered_outputs $block] {$b getName}] {, }]"
 }
 puts "[llength $unbuffered] output ports got their buffer back"
-if {[llength $unbuffered] > 0} {
+set unbuffered_in [unbuffered_inputs $block]
+foreach bterm $unbuffered_in {
+  buffer_input_port $block $bterm $port_buffer_cell
+}
+if {[llength [unbuffered_inputs $block]] > 0} {
+  error "input ports still without a buffer: [join [lmap b [unbuffered_inputs $block] {$b getName}] {, }]"
+}
+puts "[llength $unbuffered_in] input ports got their buffer back"
+if {[llength $unbuffered] + [llength $unbuffered_in] > 0} {
   detailed_placement
 }
 

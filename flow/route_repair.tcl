@@ -128,6 +128,7 @@ puts [format "after the swaps: setup %.1f ps at %s, hold %.1f ps at %s and %s, %
   $setup_wns $setup_corner $hold_wns $hold_corner $setup_corner $slew_pins $cap_pins]
 set unbuffered [unbuffered_outputs $block]
 puts "[llength $unbuffered] output ports driven without a buffer"
+puts "[llength [unbuffered_inputs $block]] input ports reaching logic without a buffer"
 set rerouted 0
 
 # SWAPS ONLY BY DEFAULT
