@@ -57,6 +57,36 @@ standard-cell area without macros.
      - not recorded
      - not routed
      - not recorded
+   * - final_pass11_d20
+     - f24c6c4 to the route, 89ee3b8 after it
+     - 20
+     - make signoff in a clean clone: route_repair (21 Vt swaps, 2 min 31 s), final, gds, views; whole signoff run --record (35 min 15 s): SIGNOFF FAIL, 26 checks pass, electrical fails only on port_buffers (scan_in[7] bare); slack, slew, capacitance, routing, drc, lvs and ir pass every item; every own check passes, clock skew 77.9 ps at SS (runs/pass11.rst)
+     - +3.9 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - global route 0
+     - 0
+     - 12,607
+   * - route_pass11_d20
+     - f24c6c4
+     - 20
+     - detailed route to the end, 14 threads, 2 h 53 min, 37.9 GB: 43,229 violations after iteration 0, 533 after 3, 0 after 11; 873,722 um, 1,210,759 vias, no antenna violation; extracted: setup -3.4 ps, hold +1.6 ps at FF, -4.2 ps at SS (runs/pass11.rst)
+     - -3.4 (flow's extraction)
+     - -15.9
+     - +1.6
+     - global route 0
+     - 0
+     -
+   * - grt_pass11_d20
+     - f24c6c4
+     - 20
+     - clean clone, synthesis to global route by make (53 min): slew margin 25%, load margin 10%, 1,942 SLVT margin swaps in 16 rounds under 65 ps; 1,051,919 um, no overflow (runs/pass11.rst)
+     - +57.2
+     - 0
+     - +9.6
+     - 0
+     - not routed
+     -
    * - repair_swaps_trial
      - 1aa3c2a
      - 20
@@ -555,3 +585,8 @@ Records:
   their sinks by location.
 - ``pass8.rst``: the seventh pass (regroup_d20), stage by stage.
 - ``pass10.rst``: the ninth pass (pass10), stage by stage.
+- ``pass11.rst``: the tenth pass (pass11), a clean-checkout ``make signoff``,
+  stage by stage.
+- ``signoff_final_pass11.txt``: the whole sign-off run of that pass.
+- ``route_pass11.png``: its routed and filled block, drawn by the fill stage
+  and scaled down as ``route.png``.
