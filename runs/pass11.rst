@@ -215,7 +215,9 @@ runs/signoff_final_pass11.txt):
   which drives its chain's first flop with no buffer between.
 - routing: 0 violations, 0 shorts, 0 of 85,415 nets open, 873,045 um.
 - drc: 0 violations on the default draw of 55 windows (48,068 markers in 16
-  rules that stock blocks break too).
+  rules that stock blocks break too). A second draw after the run
+  (``--only drc --seed 2``, its own folder, 5 min 22 s) also passed, with
+  50,607 markers in those 16 rules.
 - lvs: 0 shorts, 0 opens of 85,417 nets.
 - ir: 1.81% on VDD and 2.55% on VSS (estimates).
 - power: 77.84 mW on the bench's workload (estimate).
