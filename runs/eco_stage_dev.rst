@@ -183,6 +183,30 @@ Not checked
 - A DRT-1231 retry inside the ECO's route: eco_dev2 raised DRT-1231 but was
   killed for memory before the retry could be seen.
 
+On the tenth pass's final database (eco_pass11)
+-----------------------------------------------
+
+The stage ran once on final_pass11_d20, the first final database of the
+current flow, in the clean clone of that pass (``make eco
+ECO_CELL_LIMIT=2000 ECO_DETAILED_ROUTE=0 ECO_STAGE_THREADS=4``, clone at
+89ee3b8), as a trial with the limit raised, since the specification's 400
+stops it after the edits::
+
+  eco: 74 changed endpoints, 74 of them reached from 3 new registers
+  eco: 1131 gates, 156 on spares, 975 new gates, 3 new flops
+  eco: removed 265 dead cells
+  eco: 47 cells of the patch swapped to SLVT for setup
+  eco: changed endpoints at placement parasitics: setup -102.5 ps, hold 34.0 ps
+  eco: 978 cells added, 156 spares used
+
+This base gives the same 1,131 gates as route_d20's. Its spare mix serves
+156 of them (83 on route_d20), and 978 cells are added against the limit of
+400. The stage then crashed with signal 11 in its incremental global route
+(``grt::GlobalRouter::updateDirtyRoutes`` under ``endIncremental``) about
+24 minutes after placement, so no ECO database was written; the make run
+took 27 min 33 s and 3.9 GB. On route_d20's base the same step finished
+(eco_dev5, eco_dev6). The cause was not traced in this session.
+
 Keeping the entry match in the base (synth_keep trial)
 ------------------------------------------------------
 

@@ -57,6 +57,16 @@ standard-cell area without macros.
      - not recorded
      - not routed
      - not recorded
+   * - eco_pass11
+     - 89ee3b8
+     - 20
+     - ECO stage on final_pass11_d20 as a trial (ECO_CELL_LIMIT=2000, ECO_DETAILED_ROUTE=0, 4 threads): 1,131 gates, 156 on spares, 978 cells added against 400; changed endpoints at placement parasitics -102.5 ps setup; crashed with signal 11 in the incremental global route, no database (runs/eco_stage_dev.rst)
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - not reached
+     - not routed
+     -
    * - final_pass11_d20
      - f24c6c4 to the route, 89ee3b8 after it
      - 20

@@ -35,10 +35,10 @@ is listed in `signoff/pending`. Every own check passes on that database
 The refresh-postponement revision (kigoma_eco) passes its function checks
 from a patched copy (`runs/eco_function.rst`: bench at thresholds 0, 1 and
 7, issue rate 4.000, idle latency 7, mutants 30 of 30). The ECO stage runs
-on route_d20's final database but adds 1,051 cells against the limit of
-400, because the base netlist has no ungated entry match to reuse
-(`runs/eco_stage_dev.rst`). It has not been run on a final database of the
-current flow, and no release has been made.
+on final_pass11_d20 but adds 978 cells (156 on spares) against the limit
+of 400, because the base netlist has no ungated entry match to reuse, and
+the trial there crashed in its incremental global route
+(`runs/eco_stage_dev.rst`, eco_pass11). No release has been made.
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ rest on their typical-only models and are estimates.
 | scan | 16 chains, full scan | 16 chains shifted their patterns, 0 failures | `make check-scan`, final_pass11_d20, f24c6c4/89ee3b8 |
 | reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x`, final_pass11_d20, f24c6c4/89ee3b8 |
 | function | bench, coverage, mutants | pass; mutants pass on the default draw | signoff `mutants`, final_pass11_d20, f24c6c4/89ee3b8 |
-| ECO | at most 400 cells | 1,051 cells added by the ECO stage on route_d20's final database, 83 of them on spares, because the base has no ungated entry match to reuse (open) | `runs/eco_stage_dev.rst`, 07d266f |
+| ECO | at most 400 cells | 978 cells added by the ECO stage on final_pass11_d20, 156 of them on spares, because the base has no ungated entry match to reuse (open); the trial then crashed in its incremental global route | eco_pass11, `runs/eco_stage_dev.rst`, 89ee3b8 |
 Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit ef3558d ("Take the refresh cycle
