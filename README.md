@@ -34,8 +34,8 @@ is listed in `signoff/pending`. Every own check passes on that database
 
 The refresh-postponement revision (kigoma_eco) passes its function checks
 from a patched copy (`runs/eco_function.rst`: bench at thresholds 0, 1 and
-7, issue rate 4.000, idle latency 7, mutants 30 of 30). The ECO stage runs
-on final_pass11_d20 but adds 978 cells (156 on spares) against the limit
+7, issue rate 4.000, idle latency 7, mutants 30 of 30). The ECO stage,
+tried on final_pass11_d20, adds 978 cells (156 on spares) against the limit
 of 400, because the base netlist has no ungated entry match to reuse, and
 the trial there crashed in its incremental global route
 (`runs/eco_stage_dev.rst`, eco_pass11). No release has been made.
