@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/report.tcl
 source flow/route_retry.tcl
+source flow/grt_layers.tcl
 
 set build $::env(ECO_BUILD)
 set reports $build/reports
@@ -53,15 +54,12 @@ exec $::env(YOSYS) -q -p "$liberty_reads; read_verilog $::env(ECO_PATCHED); writ
   > $objects/patched_json.log 2>@1
 
 # EDITS
-# Fill goes first, so that new cells find room beside their loads, and the
-# global route opens before any edit, so that it sees every changed net.
+# Fill goes first, so that new cells find room beside their loads.
 write_connectivity $block $objects/base_cells.txt
 exec python3 eco/eco_patch.py --base $objects/base_cells.txt --patched $patched_json \
   --liberty {*}$cell_liberty --dbu $dbu --edits $objects/edits.tcl --summary $objects/patch.json >@stdout 2>@1
 
 remove_fillers
-global_route -start_incremental
-
 set original {}
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
@@ -387,8 +385,19 @@ dict for {name net} $touched {
 set out [open $reports/touched_nets.txt w]
 puts $out [join [lsort [lmap net $touched_nets {$net getName}]] \n]
 close $out
-global_route -end_incremental
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The global route runs on the whole block, with the global-route stage's
+# layers and adjustments. The router leaves every net that kept its wires as
+# it is and routes only the touched nets. The incremental route
+# (global_route -start_incremental before the edits, -end_incremental here)
+# did not finish on this database: eco_pass11 crashed with signal 11 in
+# grt::GlobalRouter::updateDirtyRoutes after 24 minutes, and with the
+# stage's layers set, -allow_congestion and 3 congestion iterations it was
+# still maze routing when it was stopped after 28 minutes (runs/eco_stage_dev.rst).
+set_flow_global_routing
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+elapsed "global route"
 set last_iteration {}
 if {$::env(ROUTE_END_ITERATION) >= 0} {
   set last_iteration [list -droute_end_iter $::env(ROUTE_END_ITERATION)]

@@ -207,6 +207,58 @@ This base gives the same 1,131 gates as route_d20's. Its spare mix serves
 took 27 min 33 s and 3.9 GB. On route_d20's base the same step finished
 (eco_dev5, eco_dev6). The cause was not traced in this session.
 
+Global route of the touched nets (eco_grt_pass11)
+-------------------------------------------------
+
+The crash was followed up on the same base (final_pass11_d20) with
+development copies of ``eco/eco_stage.tcl``, run directly by openroad at 4
+threads with ``ECO_CELL_LIMIT=2000 ECO_DETAILED_ROUTE=0``, beside the
+eleventh pass's global route and detailed route. Each run repeats the
+edits above (1,131 gates, 978 cells added, setup -102.5 ps on the changed
+endpoints at placement parasitics) and differs only in its global route.
+A stack sample by gdb was taken of each long run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route
+     - result
+   * - eco_grt1
+     - incremental, as eco_pass11 (no routing layers set in the session)
+     - stopped after 8 min in ``endIncremental``; every sample in
+       ``grt::FastRouteCore::mazeRouteMSMD``
+   * - eco_grt2
+     - incremental, with the global-route stage's layers (M2 to M7) and
+       adjustments set before ``-start_incremental``
+     - stopped after 5 min, still in the maze route
+   * - eco_grt3
+     - as eco_grt2, with ``-allow_congestion``
+     - stopped after 15 min, still in the maze route
+   * - eco_grt4
+     - as eco_grt2, with ``-allow_congestion -congestion_iterations 3``
+     - "rerouting 2832 nets" was printed once; stopped after 28 min,
+       still in the maze route
+   * - eco_grt5
+     - no incremental route: after the edits and the legalization, the
+       touched nets lose their wires, and ``pin_access`` and a plain
+       ``global_route`` run on the whole block with the stage's layers
+       and adjustments
+     - the router routed 2,818 nets (the rest kept their wires) in 1 min
+       41 s after 10 extra iterations, 103,480 um, no overflow on any
+       layer; pin access took most of the 12 min 13 s of the step. The
+       stage wrote its database, and its own check passed: 16,616
+       endpoints equal to the patched netlist on 8,192 patterns, 0
+       antenna violations. Whole run 17 min 36 s, 4.8 GB
+
+The incremental route of this version reroutes the dirty nets against the
+loaded guides of the whole routed block, and did not end in any of the four
+runs; the crash of eco_pass11 came at the end of such a route. The stage now
+routes as in eco_grt5 (``set_flow_global_routing`` in flow/grt_layers.tcl,
+``pin_access``, ``global_route``). Why the incremental route is slow on
+this database (whether the loaded guides already exceed the adjusted
+capacity) was not traced further.
+
 Keeping the entry match in the base (synth_keep trial)
 ------------------------------------------------------
 
