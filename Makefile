@@ -4,7 +4,7 @@ WINDOW_DEPTH ?= 20
 NUM_THREADS ?= 8
 export WINDOW_DEPTH NUM_THREADS
 
-.PHONY: all cases bench ci signoff clean
+.PHONY: all cases bench ci signoff signoff-eco clean
 
 all: gds views
 
@@ -53,6 +53,26 @@ signoff:
 	done; \
 	wait $$whole || status=1; \
 	cat build/signoff_kigoma.log; \
+	exit $$status
+
+# ECO SIGN-OFF
+# The ECO stage on the base's final database (ECO_BASE), then the sign-off
+# command on kigoma_eco and beside it the own scan, reset, Vt and clock
+# checks on the ECO database. It fails at the end if any of them failed.
+ECO_FINAL_CHECKS := check-scan check-reset-x check-vt check-clock
+ECO_FINAL := build/kigoma_eco
+
+signoff-eco:
+	$(MAKE) eco eco-design
+	status=0; \
+	signoff run signoff/kigoma_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/kigoma_eco \
+	  > build/signoff_kigoma_eco.log 2>&1 & whole=$$!; \
+	for check in $(ECO_FINAL_CHECKS); do \
+	  $(MAKE) $$check SCAN_DESIGN=$(ECO_FINAL)/6_final.odb SCAN_CHAIN_REPORT=$(ECO_FINAL)/reports/scan_chains.txt \
+	    RESET_NETLIST=$(ECO_FINAL)/6_final.v VT_DESIGN=$(ECO_FINAL)/6_final.odb CLOCK_DESIGN=$(ECO_FINAL)/6_final.odb || status=1; \
+	done; \
+	wait $$whole || status=1; \
+	cat build/signoff_kigoma_eco.log; \
 	exit $$status
 
 clean:
