@@ -41,6 +41,11 @@ function is unchanged cycle for cycle.
      - sign-off's extraction of the routed block
      - +48.5 ps (channel 2); +52.9, +55.5 and +124.5 ps in channels 3, 0
        and 1
+   * - final_pass11_d20
+     - f24c6c4 to the route, 89ee3b8 after it
+     - sign-off's extraction of the routed block
+     - +63.3 ps (channel 3); +64.7, +87.2 and +145.6 ps in channels 2, 0
+       and 1
 
 No routed run exists from before ef3558d. route_d20's route was capped at
 the router's first iteration and still had open violations, so its wires
@@ -49,7 +54,10 @@ with ``report_checks`` on its final database and the SS parasitics of its
 whole sign-off run. final_pass10_d20 is the first converged route (0
 violations). Its figures are the ``slack_max`` of the ``bank_ready`` flops'
 D pins on its final database, with the SS parasitics of its recorded whole
-run and the project's SDC files.
+run and the project's SDC files. From final_pass11_d20 on they come from
+``scripts/loop_slack.tcl`` (environment ``LOOP_DB``, ``LOOP_SPEF``,
+``LOOP_CORNER``, ``SDC_FILES`` and ``SIGNOFF_MODE=func``), run with the
+SS SPEF of the database's whole sign-off run.
 
 Postponement term (refresh-postponement ECO)
 --------------------------------------------
