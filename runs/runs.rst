@@ -27,6 +27,56 @@ standard-cell area without macros.
      - overflow
      - DRC
      - cell area (um2)
+   * - eco_grt5
+     - 99c98b1 (development copy)
+     - 20
+     - ECO stage development copy on final_pass11_d20 (ECO_CELL_LIMIT=2000, ECO_DETAILED_ROUTE=0, 4 threads), the edits of eco_pass11 (978 cells added); touched nets lose their wires, then pin_access and a plain global_route on the whole block with the stage's layers: 2,818 nets routed in 1 min 41 s, 103,480 um, ECO database written, own check pass (runs/eco_stage_dev.rst)
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - 0
+     - not routed
+     -
+   * - eco_grt4
+     - 25c4bc5 (development copy)
+     - 20
+     - ECO stage development copy on final_pass11_d20 (ECO_CELL_LIMIT=2000, ECO_DETAILED_ROUTE=0, 4 threads), the edits of eco_pass11 (978 cells added); incremental route with the stage's layers, -allow_congestion -congestion_iterations 3; stopped after 28 min in FastRoute's maze route, no database
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - not reached
+     - not routed
+     -
+   * - eco_grt3
+     - 25c4bc5 (development copy)
+     - 20
+     - ECO stage development copy on final_pass11_d20 (ECO_CELL_LIMIT=2000, ECO_DETAILED_ROUTE=0, 4 threads), the edits of eco_pass11 (978 cells added); incremental route with the stage's layers and -allow_congestion; stopped after 15 min in FastRoute's maze route, no database
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - not reached
+     - not routed
+     -
+   * - eco_grt2
+     - 25c4bc5 (development copy)
+     - 20
+     - ECO stage development copy on final_pass11_d20 (ECO_CELL_LIMIT=2000, ECO_DETAILED_ROUTE=0, 4 threads), the edits of eco_pass11 (978 cells added); incremental route with the stage's layers set before -start_incremental; stopped after 5 min in FastRoute's maze route, no database
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - not reached
+     - not routed
+     -
+   * - eco_grt1
+     - 25c4bc5 (development copy)
+     - 20
+     - ECO stage development copy on final_pass11_d20 (ECO_CELL_LIMIT=2000, ECO_DETAILED_ROUTE=0, 4 threads), the edits of eco_pass11 (978 cells added); incremental route as eco_pass11; stopped after 8 min in FastRoute's maze route, no database
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - not reached
+     - not routed
+     -
    * - grt_gp2_d20
      - 0360801 (branch gp2, not merged)
      - 20
