@@ -134,8 +134,14 @@ Assumptions behind the views and the figures in the README:
 - The parasitics come from one extraction with the kit's rules, which
   carry one set of values, so the same file serves every corner.
 
-Not yet provided: views of the refresh-postponement revision, and drop
-reports next to the views. The drop reports of a sign-off run stand in
-``build/signoff/kigoma/ir``. Each timing report is written in a session of
+The refresh-postponement revision has the same views from the ECO
+database, under ``build/kigoma_eco/views`` with the same file names, by
+``make eco-views`` and ``make eco-view-reports``; its timing models'
+libraries are named ``kigoma_eco_slow``, ``kigoma_eco_fast`` and
+``kigoma_eco_typical``, and its layout is ``build/kigoma_eco/kigoma_eco.gds``
+(``make eco``).
+
+Not yet provided: drop reports next to the views. The drop reports of a
+sign-off run stand in ``build/signoff/kigoma/ir``. Each timing report is written in a session of
 its own corner and mode, on the view's parasitics and with the sign-off
 constraints, driving cell included.

@@ -53,3 +53,12 @@ $(ECO_STAGE_BUILD)/kigoma_eco.gds: $(ECO_STAGE_STAMPS)/eco_gds.hash $(ECO_STAGE_
 	  $(KLAYOUT) -zz -rd design_name=kigoma -rd in_def=$(ECO_STAGE_BUILD)/6_final.def -rd in_files="$(KIT_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_STAGE_BUILD)/objects/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_STAGE_LOGS)/6_gds.log
+
+# HAND-OFF VIEWS OF THE ECO REVISION
+# The same views and reports as the base's (flow/flow.mk), from the ECO
+# database, in build/kigoma_eco/views; the timing models' libraries are
+# named kigoma_eco_CORNER.
+.PHONY: eco-views eco-view-reports
+eco-views: $(call view_files,$(ECO_STAGE_BUILD))
+eco-view-reports: $(call view_reports,$(ECO_STAGE_BUILD))
+$(eval $(call view_rules,$(ECO_STAGE_BUILD),$(ECO_STAGE_LOGS),VIEW_BUILD=$(ECO_STAGE_BUILD) VIEW_LIBRARY=kigoma_eco))

@@ -168,30 +168,37 @@ check-global: $(KIGOMA_BUILD)/3_1_global.odb
 # Abstract, netlist, parasitics, constraints by mode and a timing model for
 # each corner, all from the final database. Each timing model is written in
 # a session of its own corner, in the functional mode.
-VIEWS := $(KIGOMA_BUILD)/views
 VIEW_CORNERS := slow fast typical
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/views.tcl
 
-views: $(VIEWS)/kigoma.lef $(VIEWS)/kigoma_func.sdc $(VIEWS)/kigoma_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kigoma_$(corner).lib)
+# view_rules BUILD LOGS ENV: the view targets of one revision, from its
+# final database in BUILD, with ENV set for flow/views.tcl.
+define view_rules
+$(1)/views/kigoma.spef: $(1)/6_final.odb flow/views.tcl
+	set -o pipefail; mkdir -p $(2); $(3) VIEW=spef $$(VIEW_RUN) 2>&1 | tee $(2)/7_spef.log
 
-$(VIEWS)/kigoma.spef: $(KIGOMA_BUILD)/6_final.odb flow/views.tcl
-	set -o pipefail; VIEW=spef $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_spef.log
+$(1)/views/kigoma.lef: $(1)/6_final.odb flow/views.tcl
+	set -o pipefail; mkdir -p $(2); $(3) VIEW=lef $$(VIEW_RUN) 2>&1 | tee $(2)/7_lef.log
 
-$(VIEWS)/kigoma.lef: $(KIGOMA_BUILD)/6_final.odb flow/views.tcl
-	set -o pipefail; VIEW=lef $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_lef.log
+$(1)/views/kigoma_%.sdc: $(1)/6_final.odb flow/views.tcl $$(SDC_FILES)
+	set -o pipefail; mkdir -p $(2); $(3) VIEW=sdc SIGNOFF_MODE=$$* $$(VIEW_RUN) 2>&1 | tee $(2)/7_sdc_$$*.log
 
-$(VIEWS)/kigoma_%.sdc: $(KIGOMA_BUILD)/6_final.odb flow/views.tcl $(SDC_FILES)
-	set -o pipefail; VIEW=sdc SIGNOFF_MODE=$* $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_sdc_$*.log
+$(1)/views/kigoma_%.lib: $(1)/views/kigoma.spef flow/views.tcl $$(SDC_FILES)
+	set -o pipefail; mkdir -p $(2); $(3) VIEW=$$* SIGNOFF_MODE=func $$(VIEW_RUN) 2>&1 | tee $(2)/7_lib_$$*.log
 
-$(VIEWS)/kigoma_%.lib: $(VIEWS)/kigoma.spef flow/views.tcl $(SDC_FILES)
-	set -o pipefail; VIEW=$* SIGNOFF_MODE=func $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_lib_$*.log
+$(1)/views/timing_%.rpt: $(1)/views/kigoma.spef flow/views.tcl $$(SDC_FILES)
+	set -o pipefail; mkdir -p $(2); $(3) VIEW=report SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) \
+	  REPORT_CORNER=$$(word 2,$$(subst _, ,$$*)) $$(VIEW_RUN) 2>&1 | tee $(2)/7_report_$$*.log
+endef
+
+view_files = $(1)/views/kigoma.lef $(1)/views/kigoma_func.sdc $(1)/views/kigoma_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(1)/views/kigoma_$(corner).lib)
+VIEW_MODES := func shift
+view_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/timing_$(mode)_$(corner).rpt))
+
+views: $(call view_files,$(KIGOMA_BUILD))
+$(eval $(call view_rules,$(KIGOMA_BUILD),$(LOGS),))
 
 # Setup, hold, slew and load reports for each mode and corner, next to the
 # views (timing_MODE_CORNER.rpt).
-VIEW_MODES := func shift
-view-reports: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing_$(mode)_$(corner).rpt))
-
-$(VIEWS)/timing_%.rpt: $(VIEWS)/kigoma.spef flow/views.tcl $(SDC_FILES)
-	set -o pipefail; VIEW=report SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(VIEW_RUN) 2>&1 | tee $(LOGS)/7_report_$*.log
+view-reports: $(call view_reports,$(KIGOMA_BUILD))

@@ -1,7 +1,11 @@
 source flow/settings.tcl
 source flow/report.tcl
 
-set build build/kigoma
+# VIEW_BUILD names the revision's build folder (build/kigoma by default,
+# build/kigoma_eco for the ECO), and VIEW_LIBRARY the prefix of the timing
+# models' library names.
+set build [expr {[info exists ::env(VIEW_BUILD)] ? $::env(VIEW_BUILD) : "build/kigoma"}]
+set library [expr {[info exists ::env(VIEW_LIBRARY)] ? $::env(VIEW_LIBRARY) : "kigoma"}]
 set views $build/views
 file mkdir $views
 set view $::env(VIEW)
@@ -63,4 +67,4 @@ rename set_driving_cell constraints_set_driving_cell
 proc set_driving_cell {args} {}
 read_flow_sdc
 read_spef $views/kigoma.spef
-write_timing_model -library_name kigoma_$view $views/kigoma_$view.lib
+write_timing_model -library_name ${library}_$view $views/kigoma_$view.lib
