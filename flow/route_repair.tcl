@@ -83,7 +83,14 @@ set clock_swaps [speed_late_clock_sinks "late clock sinks" $spread_bound_ps $hol
 # launch clock passes a gate and arrives about 44 ps after the capture clock.
 lassign [swap_failing_paths "first swaps" $target_ps] swapped rounds
 set register_swaps [swap_failing_registers "register swaps" $target_ps $hold_floor_ps]
-set capture_delays [delay_failing_captures "capture clock" $target_ps $hold_floor_ps $spread_bound_ps]
+# A later capture clock may widen the spread up to the specification's
+# skew limit of 80 ps, which the own clock check applies to the final
+# database; on final_pass11_d20 that check and this stage read the same
+# spread (77.9 ps). With the 78 ps bound of the clock step above, the one
+# leaf buffer that route_pass12_d20 needed (setup -1.0 to +4.4 ps at a
+# spread of 79.0 ps) was taken back and the block missed setup.
+set capture_spread_max_ps 80
+set capture_delays [delay_failing_captures "capture clock" $target_ps $hold_floor_ps $capture_spread_max_ps]
 
 # HOLD AT EVERY CORNER
 set hold_swaps [speed_hold_captures "hold captures" $hold_floor_ps]
