@@ -37,6 +37,40 @@ foreach net [$block getNets] {
 }
 puts "renamed $renamed nets"
 
+# A port's net carries the port's name in the netlist, which joins the two
+# by that name. The global-route stage's input buffers (flow/port_buffers.tcl)
+# move the port to a new net and leave its old name on the buffer's output
+# net: on final_pass12_d20's first netlist the buffer output of scan_in[7]
+# and scan_in[8] drove the port's own net and the buffer input hung
+# undriven, which sign-off's structure check failed (undriven, drivers).
+# Each such pair of nets swaps names; the wires stay as they are.
+proc port_net_misnamed {block} {
+  set misnamed {}
+  foreach bterm [$block getBTerms] {
+    set own [$bterm getNet]
+    set named [$block findNet [$bterm getName]]
+    if {$own ne "NULL" && $named ne "NULL" && $named ne $own} {
+      lappend misnamed [list $bterm $own $named]
+    }
+  }
+  return $misnamed
+}
+set swapped_names 0
+foreach entry [port_net_misnamed $block] {
+  lassign $entry bterm own named
+  set port_name [$named getName]
+  set other_name [$own getName]
+  $named rename ${port_name}_swap
+  $own rename $port_name
+  $named rename $other_name
+  incr swapped_names
+  puts "port [$bterm getName]: its net takes the port's name, and the buffer's output net is $other_name"
+}
+if {[llength [port_net_misnamed $block]] > 0} {
+  error "ports whose name another net still carries: [join [lmap e [port_net_misnamed $block] {[lindex $e 0] getName}] {, }]"
+}
+puts "$swapped_names port nets took their port's name back"
+
 # PARASITICS FROM THE ROUTED WIRES
 # The kit has one RC set, so the routed wires are extracted once with its
 # rules and read into both corners. Extraction runs in a session of its own
