@@ -373,6 +373,24 @@ foreach inst [concat $added $spares_used] {
     touch [$iterm getNet]
   }
 }
+# A touched net left with its driver alone, such as the tie output of a
+# spare cluster whose inputs the change all took, is taken out, since the
+# global router gives a one-pin net no guide and the detailed router then
+# stops on its pin (DRT-0222 on 15 tie outputs in eco_pass12's first run).
+set dropped 0
+dict for {name net} $touched {
+  if {[odb::dbNet_getValidNet $block [$net getId]] eq "NULL" || [llength [$net getBTerms]] > 0 ||
+      [llength [$net getITerms]] > 1} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  dict unset touched $name
+  odb::dbNet_destroy $net
+  incr dropped
+}
+puts "eco: $dropped touched nets left with one pin or none taken out"
 set touched_nets {}
 dict for {name net} $touched {
   if {[odb::dbNet_getValidNet $block [$net getId]] ne "NULL"} {
