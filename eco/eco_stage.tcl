@@ -377,6 +377,7 @@ foreach inst [concat $added $spares_used] {
 # spare cluster whose inputs the change all took, is taken out, since the
 # global router gives a one-pin net no guide and the detailed router then
 # stops on its pin (DRT-0222 on 15 tie outputs in eco_pass12's first run).
+# A spare tie keeps dont_touch, which is lifted only for the disconnection.
 set dropped 0
 dict for {name net} $touched {
   if {[odb::dbNet_getValidNet $block [$net getId]] eq "NULL" || [llength [$net getBTerms]] > 0 ||
@@ -384,7 +385,11 @@ dict for {name net} $touched {
     continue
   }
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
+    $inst setDoNotTouch $held
   }
   dict unset touched $name
   odb::dbNet_destroy $net
