@@ -46,6 +46,11 @@ function is unchanged cycle for cycle.
      - sign-off's extraction of the routed block
      - +63.3 ps (channel 3); +64.7, +87.2 and +145.6 ps in channels 2, 0
        and 1
+   * - final_pass12_d20
+     - 25c4bc5 to the route, 21216ab after it
+     - sign-off's extraction of the routed block
+     - +50.6 ps (channel 3); +52.8, +77.9 and +134.4 ps in channels 2, 0
+       and 1
 
 No routed run exists from before ef3558d. route_d20's route was capped at
 the router's first iteration and still had open violations, so its wires

@@ -259,6 +259,11 @@ routes as in eco_grt5 (``set_flow_global_routing`` in flow/grt_layers.tcl,
 this database (whether the loaded guides already exceed the adjusted
 capacity) was not traced further.
 
+The stage in this form ran three times on the eleventh pass's final
+database (eco_pass12_1 to eco_pass12_3, runs/pass12.rst). The first two
+stopped on one-pin tie nets (DRT-0222, then ODB-0370), and the third
+reached the detailed route, which was stopped in its iteration 0.
+
 Keeping the entry match in the base (synth_keep trial)
 ------------------------------------------------------
 

@@ -132,3 +132,101 @@ The second run at 39e9b17:
 - after: setup +4.4 ps at SS, hold +4.0 ps at FF and at SS, spread
   79.0 ps, no pin over its slew or capacitance limit; 19 cells change Vt,
   no wire moves.
+
+First sign-off run
+------------------
+
+``make signoff NUM_THREADS=8 ROUTE_THREADS=14 SIGNOFF_JOBS=11`` at 39e9b17
+took 44 min 27 s (peak 12.6 GB). Its whole run passed 26 checks with setup
++4.4 ps at SS and hold +4.0 ps, and failed one, structure:
+
+::
+
+  FAIL  structure    5 of 7 items passed, 53 s
+          fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": port_buffer_scan_in_7_.A, port_buffer_scan_in_8_.A
+          fail drivers: 2 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_in[7], scan_in[8]
+
+The global-route stage's input buffer moves the port to a new net
+(``port_buffer_scan_in_7__net``) and leaves the old net, named
+``scan_in[7]`` like the port, on the buffer's output. The database is
+connected right, but the netlist joins a port and a net by name, so there
+the buffer drives the port's own net and its input hangs. The routed repair
+now swaps the two names of each such pair before the extraction, and
+stops if any port's name is still carried by another net (21216ab). On
+route_pass12_d20's database it found ``scan_in[7]`` and ``scan_in[8]``, and
+none after the swap. No wire changes, and the timing is the same. The
+global-route stage's procedure itself was left as it is, since a change to
+it would need a new global and detailed route; the rename in the routed
+repair is idempotent, so it stays correct once that procedure names the nets
+itself. The own checks of this first run all passed (clock skew 79.0 ps at
+SS, insertion at most 341.4 ps).
+
+Final, views and sign-off (final_pass12_d20)
+--------------------------------------------
+
+The clone was brought to 21216ab, and ``make final`` (route_repair and
+final, 4 min 8 s) and ``make signoff NUM_THREADS=8 ROUTE_THREADS=14
+SIGNOFF_JOBS=11`` (45 min 3 s, peak 12.4 GB) ran there; the ECO stage's
+trial ran beside it (below). The routed repair gave the same figures as its
+run at 39e9b17 (setup +4.4 ps at SS, hold +4.0 ps at FF and SS, 19 Vt
+changes) and renamed the two port nets.
+
+The whole run (runs/signoff.csv, excerpt in runs/signoff_final_pass12.txt)
+gives **SIGNOFF PASS kigoma: 27 passed**; lock, frozen, antenna, rebuilt,
+levels, faults and record are not applicable in the clone (no copy of the
+locked limits beside it; record wrote 16 figures).
+
+- slack: setup +4.4 ps at SS in ``func``, from
+  ``g_channel[2].u_channel_scheduler.u_window.bank[13]_reg`` to
+  ``...u_window.hit[7]_reg``; hold +4.0 ps at FF (from
+  ``g_channel[0].u_channel_scheduler.u_refresh_timer.interval_count[10]_reg``
+  to the scan input of ``u_completion_unit.entry_data[386]_reg``), +9.8 ps at TT and +18.8 ps
+  at SS; ``shift`` setup +1001.1 ps.
+- electrical: every slew and capacitance item (worst slew 0.307 ns at SS
+  against 0.32 ns, worst load 19.04 fF at FF against 23.04 fF), and
+  ``port_buffers``: 0 ports meet logic with no buffer between.
+- structure: 7 of 7 items.
+- routing: 0 violations, 0 shorts, 0 of 85,438 nets open, 873,068 um.
+- drc: 0 violations on the default draw of 55 windows (48,013 markers in 16
+  rules that stock blocks break too); lvs: 0 shorts, 0 opens of 85,440 nets.
+- ir: 1.81% on VDD and 2.55% on VSS (estimates); power 77.85 mW on the
+  bench's workload (estimate).
+
+The own checks, by make on the final database, all pass:
+
+- check-floorplan: pass.
+- check-scan: 16 chains shifted, 0 failures.
+- check-reset-x: 0 of 668 output bits unknown.
+- check-vt: SLVT share 9.7% of 85,508 cells.
+- check-clock: skew 79.0 ps at SS, 62.6 ps at TT, 55.5 ps at FF; insertion
+  at most 341.4 ps at SS.
+- check-selftest: every own check failed on its bad input and passed on
+  its good one.
+
+The view reports ran beside the whole run. The scheduler loop reads
++50.6 ps at SS on this database (channel 3; doc/scheduler_loop.rst).
+
+ECO stage on this base
+----------------------
+
+Each trial ran ``make eco ECO_BASE=build/eco_base/6_final.odb
+ECO_CELL_LIMIT=2000 ECO_STAGE_THREADS=6`` on a copy of the pass's final
+database, with the limit raised since the specification's 400 stops the
+stage after its edits. Every run gave the same edits as on
+final_pass11_d20: 1,131 gates, 156 on spares, 978 cells added, setup
+-102.5 ps on the changed endpoints at placement parasitics.
+
+- eco_pass12_1 (39e9b17, on the first final database): the global route
+  of the whole block routed 2,818 touched nets with no overflow, and the
+  detailed route stopped at once with DRT-0222 on 14 spare tie outputs,
+  whose nets had kept only their driver once the change took every input
+  on them.
+- eco_pass12_2 (21216ab): such one-pin nets are now taken out before the
+  global route, which stopped with ODB-0370 on the dont_touch tie.
+- eco_pass12_3 (1c8d854): dont_touch is lifted from the tie only for the
+  disconnection. 14 one-pin nets were taken out, and the global route took
+  7 min (pin access of the whole block at 6 threads). The detailed route (6 threads) was
+  still in its iteration 0 after 24 minutes, at 30% of the block with
+  7,480 violations and 33.4 GB, when it was stopped ahead of the session's
+  end; no ECO database was written, so the ECO's routed figures, its
+  sign-off run and its views are still to come.

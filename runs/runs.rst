@@ -27,6 +27,86 @@ standard-cell area without macros.
      - overflow
      - DRC
      - cell area (um2)
+   * - final_pass12_d20
+     - 25c4bc5 to the route, 21216ab after it
+     - 20
+     - make final and make signoff in the pass12 clone: route_repair (19 Vt swaps, port nets renamed), final, gds, views; whole signoff run --record (about 40 min): SIGNOFF PASS, 27 checks pass; every own check passes, clock skew 79.0 ps at SS (runs/pass12.rst)
+     - +4.4 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - global route 0
+     - 0
+     - 12,610
+   * - eco_pass12_3
+     - 1c8d854
+     - 20
+     - ECO stage on final_pass12_d20 as a trial (make eco, ECO_CELL_LIMIT=2000, 6 threads, base copied to build/eco_base): 14 one-pin touched nets taken out, global route with no overflow, then the detailed route stopped by hand in its iteration 0 after 24 min (30% done, 7,480 violations, 33.4 GB); no database (runs/pass12.rst)
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - 0
+     - 7,480 at 30% of iteration 0 (stopped)
+     -
+   * - eco_pass12_2
+     - 21216ab
+     - 20
+     - ECO stage trial as eco_pass12_3: stopped with ODB-0370 when it disconnected a dont_touch spare tie's output, no database
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - not reached
+     - not routed
+     -
+   * - eco_pass12_1
+     - 39e9b17
+     - 20
+     - ECO stage trial as eco_pass12_3 on final_pass12_first's database: global route of 2,818 touched nets, then the detailed route stopped at once with DRT-0222 on 14 spare tie outputs left on one-pin nets, no database
+     - -102.5 (changed endpoints, placement)
+     -
+     - +34.0
+     - 0
+     - not routed
+     -
+   * - final_pass12_first
+     - 25c4bc5 to the route, 39e9b17 after it
+     - 20
+     - route_repair (setup -1.0 to +4.4 ps with the capture bound at 80 ps), final, gds, views; whole signoff run --record: SIGNOFF FAIL, 26 checks pass, structure fails on the two buffered scan inputs (the buffer's output net carries the port's name); every own check passes (runs/pass12.rst)
+     - +4.4 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - global route 0
+     - 0
+     -
+   * - repair_pass12_first
+     - 25c4bc5 to the route, e1a6b1a after it
+     - 20
+     - routed repair with the 78 ps spread bound on every step: the capture leaf buffer (+4.4 ps) taken back at 79.0 ps, block left at -1.0 ps; make signoff stopped in its views
+     - -1.0 (flow's extraction)
+     - -1.0
+     - +4.0
+     - global route 0
+     - 0
+     -
+   * - route_pass12_d20
+     - 25c4bc5
+     - 20
+     - detailed route to the end, 14 threads, 3 h 9 min, 37.8 GB: 43,338 violations after iteration 0, 732 after 3, 0 after 13; 873,068 um, 1,212,006 vias; extracted: setup -11.3 ps, hold +1.9 ps (runs/pass12.rst)
+     - -11.3 (flow's extraction)
+     - -23.5
+     - +1.9
+     - global route 0
+     - 0
+     -
+   * - grt_pass12_d20
+     - 25c4bc5
+     - 20
+     - stages to the spare gates from pass11's clean-clone build (same inputs); global route by make (22 min): scan_in[7] and scan_in[8] buffered, 1,920 SLVT margin swaps in 14 rounds; 1,051,932 um, no overflow (runs/pass12.rst)
+     - +56.2
+     - 0
+     - +6.5
+     - 0
+     - not routed
+     -
    * - eco_grt5
      - 99c98b1 (development copy)
      - 20
@@ -649,4 +729,9 @@ Records:
   stage by stage.
 - ``signoff_final_pass11.txt``: the whole sign-off run of that pass.
 - ``route_pass11.png``: its routed and filled block, drawn by the fill stage
+  and scaled down as ``route.png``.
+- ``pass12.rst``: the eleventh pass (pass12), whose ``make signoff`` gives
+  SIGNOFF PASS, stage by stage, with the ECO stage's trials on its base.
+- ``signoff_final_pass12.txt``: the whole sign-off run of that pass.
+- ``route_pass12.png``: its routed and filled block, drawn by the fill stage
   and scaled down as ``route.png``.

@@ -8,64 +8,56 @@ per-bank refresh, and returns responses to each port in order through four
 64x64 reorder macros. It is one flat ASAP7 block at 900 MHz (1111 ps) with
 full scan.
 
-![routed and filled block, run final_pass11_d20](runs/route_pass11.png)
+![routed and filled block, run final_pass12_d20](runs/route_pass12.png)
 
-**Status: not signed off.** The tenth pass (pass11, `runs/pass11.rst`) is
-a `make signoff` from a clean clone, built by make at f24c6c4 up to the
-detailed route and from the routed repair on at 89ee3b8 (no stage input
-before the repair differs between the two). Synthesis to global route took
-53 minutes (grt_pass11_d20: +57.2 ps setup at SS, +9.6 ps hold at FF, no
-overflow), and the route converged with no violation after the router's
-iteration 11 in 2 h 53 min at 14 threads (route_pass11_d20). The routed
-repair changes Vt only, with no new cell or wire: 21 cells, among them
-clock gates ahead of late or hold-critical registers (89ee3b8). The whole
-`signoff run --record` on the final database (final_pass11_d20;
-`runs/signoff_final_pass11.txt`) passes 26 checks: slack in both modes at
-every corner (setup +3.9 ps, hold +4.7 ps), every slew and load item,
-routing (0 violations), drc, lvs and ir (1.81% on VDD, 2.55% on VSS,
-estimates). Its verdict is SIGNOFF FAIL on one item, electrical
-`port_buffers`: `scan_in[7]` drives its chain's first flop with no buffer
-between, because the tree stage's scan reorder drops the input buffers and
-only hold repair put them back on the other 15 chains. The global-route
-stage now buffers such inputs (33cea4d), which needs a new route; the item
-is listed in `signoff/pending`. Every own check passes on that database
-(clock skew 77.9 ps at SS). The passes before this one are told in
-`runs/history.rst` and `runs/pass10.rst`.
+**Status: kigoma signed off (SIGNOFF PASS on final_pass12_d20); the ECO revision is not.** The eleventh pass (pass12, `runs/pass12.rst`) took
+its stages up to the spare gates from the tenth pass's clean-checkout build
+(f24c6c4; every input of those stages is the same file at 25c4bc5) and
+built the global route and the detailed route by make in a clone of
+25c4bc5. The global-route stage now buffers the two bare scan inputs
+(grt_pass12_d20: +56.2 ps setup at SS, +6.5 ps hold at FF, no overflow),
+and the route converged with no violation after the router's iteration 13
+in 3 h 9 min at 14 threads (route_pass12_d20). The routed repair, at
+21216ab, changes Vt only (19 cells, no new cell or wire) and gives the two
+buffered ports' nets their names back; it may now delay a capture clock up
+to the specification's 80 ps skew limit, which took setup from -1.0 to
++4.4 ps (39e9b17). The whole `signoff run --record` on the final database (final_pass12_d20; `runs/signoff_final_pass12.txt`) gives SIGNOFF PASS: 27 checks pass, among them slack in both modes at every corner (setup +4.4 ps, hold +4.0 ps), every slew and load item with `port_buffers`, structure, routing (0 violations), drc, lvs and ir (1.81% on VDD, 2.55% on VSS, estimates). The first run, on the repair at 39e9b17, had failed structure on the two buffered ports' net names. Every own check passes on that
+database (clock skew 79.0 ps at SS). The passes before this one are told in
+`runs/history.rst`, `runs/pass10.rst` and `runs/pass11.rst`.
 
 The refresh-postponement revision (kigoma_eco) passes its function checks
 from a patched copy (`runs/eco_function.rst`: bench at thresholds 0, 1 and
-7, issue rate 4.000, idle latency 7, mutants 30 of 30). The ECO stage,
-tried on final_pass11_d20, adds 978 cells (156 on spares) against the limit
-of 400, because the base netlist has no ungated entry match to reuse, and
-the trial there crashed in its incremental global route
-(`runs/eco_stage_dev.rst`, eco_pass11). No release has been made.
+7, issue rate 4.000, idle latency 7, mutants 30 of 30). The ECO stage adds
+978 cells (156 on spares) against the limit of 400, because the base
+netlist has no ungated entry match to reuse (open, `signoff/pending`).
+On final_pass12_d20 the stage now routes the touched nets by a global route of the whole block, which leaves every wired net as it is (the incremental route did not end, `runs/eco_stage_dev.rst`); its detailed route (eco_pass12_3) was still in the router's iteration 0 after 24 minutes and was stopped, so no ECO database exists (`runs/pass12.rst`). kigoma_eco has had no sign-off run, and `make signoff-eco`, `make eco-views` and `make eco-view-reports` have not yet run on an ECO database. No release has been made.
 
 ## Targets and results
 
-Figures name their run (see `runs/runs.rst`) and commit. final_pass11_d20 is the tenth pass's final database, built by `make signoff` in a clean clone (f24c6c4 to the route, 89ee3b8 after it) and judged by its whole `signoff run --record` (`runs/pass11.rst`). Figures through the register-file macros
+Figures name their run (see `runs/runs.rst`) and commit. final_pass12_d20 is the eleventh pass's final database: its stages to the spare gates come from the tenth pass's clean-clone build at f24c6c4 (same inputs), the global and detailed route were built at 25c4bc5, and `make signoff` ran from the routed repair on at 21216ab; it is judged by its whole `signoff run --record` (`runs/pass12.rst`). Figures through the register-file macros
 rest on their typical-only models and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, final_pass11_d20, f24c6c4/89ee3b8 |
-| idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, final_pass11_d20, f24c6c4/89ee3b8 |
-| setup at SS, 1111 ps | slack not negative | +3.9 ps in `func` (`u_completion_unit.completion_tag[15]_reg` to `checked_accept[1]`); `shift` +1000.9 ps | signoff `slack`, final_pass11_d20, f24c6c4/89ee3b8 |
-| hold | slack not negative at every corner | +4.7 ps at FF; +8.4 ps at SS | signoff `slack`, final_pass11_d20, f24c6c4/89ee3b8 |
-| slew and load | the kit's limits | every pin within them (worst 0.304 ns at SS against 0.32 ns, 19.0 fF against 23.04 fF); `port_buffers` fails on `scan_in[7]` (open) | signoff `electrical`, final_pass11_d20, f24c6c4/89ee3b8 |
-| clock insertion | at most 350 ps | 339.1 ps at SS, 260.9 ps at TT, 218.6 ps at FF, equal in `func` and `shift` | `make check-clock`, final_pass11_d20, f24c6c4/89ee3b8 |
-| clock skew | within 80 ps | 77.9 ps at SS, 62.7 ps at TT, 55.2 ps at FF, over 14,275 sinks with the 16 macro clock pins | `make check-clock`, final_pass11_d20, f24c6c4/89ee3b8 |
-| cells | about 50,000 first estimated, ceiling 100,000; 74,431 planned at freeze (completion unit 23,657, windows 19,018, ingress ports 11,001, bank states 7,588; `doc/plan.rst`, Sizes and margins) | 74,431 synthesized; 85,485 on the routed block without taps, fill and decap | signoff `size`; `make check-vt`, final_pass11_d20, f24c6c4/89ee3b8 |
-| starting utilization | 54% | 54.1% planned, 53.2% at the floorplan, 54.1% placed | `make check-floorplan`, final_pass11_d20, f24c6c4/89ee3b8 |
-| SLVT share | at most 32% of cells | 9.7% of 85,485 cells (tap, fill and decap not counted) | `make check-vt`, final_pass11_d20, f24c6c4/89ee3b8 |
-| routing layers | signals M1 to M7 | M2 to M7; 0 violations, 0 shorts, 0 of 85,415 nets open; 873,045 um | signoff `routing`, final_pass11_d20, f24c6c4/89ee3b8 |
-| DRC and LVS | clean | drc: 0 violations on the default draw of 55 windows, and on a second draw (`--seed 2`); lvs: 0 shorts, 0 opens | signoff `drc`, `lvs`, final_pass11_d20, f24c6c4/89ee3b8 |
-| power | no limit | 77.8 mW on the bench's workload at 900 MHz, 48.5 mW of it the macros' stated figures; estimate | signoff `power`, final_pass11_d20, f24c6c4/89ee3b8 |
-| static IR drop | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; estimate | signoff `ir`, final_pass11_d20, f24c6c4/89ee3b8 |
-| port budgets, exceptions, clocks | the specification's | sdc, constrained, exceptions and clocks pass in both modes | signoff, final_pass11_d20, f24c6c4/89ee3b8 |
-| scan | 16 chains, full scan | 16 chains shifted their patterns, 0 failures | `make check-scan`, final_pass11_d20, f24c6c4/89ee3b8 |
-| reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x`, final_pass11_d20, f24c6c4/89ee3b8 |
-| function | bench, coverage, mutants | pass; mutants pass on the default draw | signoff `mutants`, final_pass11_d20, f24c6c4/89ee3b8 |
-| ECO | at most 400 cells | 978 cells added by the ECO stage on final_pass11_d20, 156 of them on spares, because the base has no ungated entry match to reuse (open); the trial then crashed in its incremental global route | eco_pass11, `runs/eco_stage_dev.rst`, 89ee3b8 |
+| sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, final_pass12_d20, 25c4bc5/21216ab |
+| idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, final_pass12_d20, 25c4bc5/21216ab |
+| setup at SS, 1111 ps | slack not negative | +4.4 ps in `func` (`g_channel[2]...u_window.bank[13]_reg` to `hit[7]_reg`); `shift` +1001.1 ps | signoff `slack`, final_pass12_d20, 25c4bc5/21216ab |
+| hold | slack not negative at every corner | +4.0 ps at FF; +9.8 ps at TT; +18.8 ps at SS | signoff `slack`, final_pass12_d20, 25c4bc5/21216ab |
+| slew and load | the kit's limits | every pin within them (worst 0.307 ns at SS against 0.32 ns, 19.0 fF against 23.04 fF); every port buffered | signoff `electrical`, final_pass12_d20, 25c4bc5/21216ab |
+| clock insertion | at most 350 ps | 341.4 ps at SS, 261.7 ps at TT, 219.7 ps at FF, equal in `func` and `shift` | `make check-clock`, final_pass12_d20, 25c4bc5/21216ab |
+| clock skew | within 80 ps | 79.0 ps at SS, 62.6 ps at TT, 55.5 ps at FF, over 14,275 sinks with the 16 macro clock pins | `make check-clock`, final_pass12_d20, 25c4bc5/21216ab |
+| cells | about 50,000 first estimated, ceiling 100,000; 74,431 planned at freeze (completion unit 23,657, windows 19,018, ingress ports 11,001, bank states 7,588; `doc/plan.rst`, Sizes and margins) | 74,431 synthesized; 85,508 on the routed block without taps, fill and decap | signoff `size`; `make check-vt`, final_pass12_d20, 25c4bc5/21216ab |
+| starting utilization | 54% | 54.1% planned, 53.2% at the floorplan, 54.1% placed | `make check-floorplan`, final_pass12_d20, 25c4bc5/21216ab |
+| SLVT share | at most 32% of cells | 9.7% of 85,508 cells (tap, fill and decap not counted) | `make check-vt`, final_pass12_d20, 25c4bc5/21216ab |
+| routing layers | signals M1 to M7 | M2 to M7; 0 violations, 0 shorts, 0 of 85,438 nets open; 873,068 um | signoff `routing`, final_pass12_d20, 25c4bc5/21216ab |
+| DRC and LVS | clean | drc: 0 violations on the default draw of 55 windows (a second draw, `--seed 2`, passed on final_pass11_d20 and was not run on this database); lvs: 0 shorts, 0 opens | signoff `drc`, `lvs`, final_pass12_d20, 25c4bc5/21216ab |
+| power | no limit | 77.8 mW on the bench's workload at 900 MHz, 48.5 mW of it the macros' stated figures; estimate | signoff `power`, final_pass12_d20, 25c4bc5/21216ab |
+| static IR drop | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; estimate | signoff `ir`, final_pass12_d20, 25c4bc5/21216ab |
+| port budgets, exceptions, clocks | the specification's | sdc, constrained, exceptions and clocks pass in both modes | signoff, final_pass12_d20, 25c4bc5/21216ab |
+| scan | 16 chains, full scan | 16 chains shifted their patterns, 0 failures | `make check-scan`, final_pass12_d20, 25c4bc5/21216ab |
+| reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x`, final_pass12_d20, 25c4bc5/21216ab |
+| function | bench, coverage, mutants | pass; mutants pass on the default draw | signoff `mutants`, final_pass12_d20, 25c4bc5/21216ab |
+| ECO | at most 400 cells | 978 cells added by the ECO stage on final_pass12_d20, 156 of them on spares, because the base has no ungated entry match to reuse (open; the same on final_pass11_d20) | eco_pass12_3 (trial, limit raised), `runs/pass12.rst`, 1c8d854 |
 Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit ef3558d ("Take the refresh cycle
@@ -108,7 +100,7 @@ The build folder is `build/`; a link to a cache folder is fine.
 |---|---|
 | `make ci` | the test command: function checks, flow to global placement, early constraint check, floorplan check |
 | `make place` | synthesis, floorplan and placement with timing repair |
-| `make gds` | on to the clock tree, spare gates, routing, repair on the routed wires, fill and the GDS; the detailed route runs to the end by default (`ROUTE_END_ITERATION=-1`; 2 h 53 min at 14 threads for route_pass11_d20), and `ROUTE_END_ITERATION=0` gives the capped route of route_d20 and route2_d20; the route writes a checkpoint after every router iteration and, started again with unchanged inputs, continues from the newest one; the repair on the routed wires changes Vt only (data cells, registers, clock gates, trim and leaf buffers, drivers), and `ROUTE_REPAIR_REROUTE=1` lets it add and resize cells and route their nets again |
+| `make gds` | on to the clock tree, spare gates, routing, repair on the routed wires, fill and the GDS; the detailed route runs to the end by default (`ROUTE_END_ITERATION=-1`; 3 h 9 min at 14 threads for route_pass12_d20), and `ROUTE_END_ITERATION=0` gives the capped route of route_d20 and route2_d20; the route writes a checkpoint after every router iteration and, started again with unchanged inputs, continues from the newest one; the repair on the routed wires changes Vt only (data cells, registers, clock gates, trim and leaf buffers, drivers), and `ROUTE_REPAIR_REROUTE=1` lets it add and resize cells and route their nets again |
 | `make views` | hand-off views: abstract LEF, netlist, SPEF, SDC for each mode, Liberty for each corner |
 | `make view-reports` | setup, hold, slew and load reports for each mode and corner, next to the views |
 | `make signoff` | rebuilds to GDS and the views, runs `signoff run` whole with `--record` (`SIGNOFF_JOBS`, default 11), and beside it the view reports and the own checks on the final layout |
