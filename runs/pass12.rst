@@ -188,7 +188,10 @@ locked limits beside it; record wrote 16 figures).
 - structure: 7 of 7 items.
 - routing: 0 violations, 0 shorts, 0 of 85,438 nets open, 873,068 um.
 - drc: 0 violations on the default draw of 55 windows (48,013 markers in 16
-  rules that stock blocks break too); lvs: 0 shorts, 0 opens of 85,440 nets.
+  rules that stock blocks break too). A second draw after the run
+  (``signoff run --only drc --seed 2 -j 8``, its own folder, 6 min 10 s)
+  also passed, with 51,517 markers in 17 such rules; lvs: 0 shorts, 0 opens
+  of 85,440 nets.
 - ir: 1.81% on VDD and 2.55% on VSS (estimates); power 77.85 mW on the
   bench's workload (estimate).
 

@@ -50,7 +50,7 @@ rest on their typical-only models and are estimates.
 | starting utilization | 54% | 54.1% planned, 53.2% at the floorplan, 54.1% placed | `make check-floorplan`, final_pass12_d20, 25c4bc5/21216ab |
 | SLVT share | at most 32% of cells | 9.7% of 85,508 cells (tap, fill and decap not counted) | `make check-vt`, final_pass12_d20, 25c4bc5/21216ab |
 | routing layers | signals M1 to M7 | M2 to M7; 0 violations, 0 shorts, 0 of 85,438 nets open; 873,068 um | signoff `routing`, final_pass12_d20, 25c4bc5/21216ab |
-| DRC and LVS | clean | drc: 0 violations on the default draw of 55 windows (a second draw, `--seed 2`, passed on final_pass11_d20 and was not run on this database); lvs: 0 shorts, 0 opens | signoff `drc`, `lvs`, final_pass12_d20, 25c4bc5/21216ab |
+| DRC and LVS | clean | drc: 0 violations on the default draw of 55 windows, and on a second draw (`--seed 2`); lvs: 0 shorts, 0 opens | signoff `drc`, `lvs`, final_pass12_d20, 25c4bc5/21216ab |
 | power | no limit | 77.8 mW on the bench's workload at 900 MHz, 48.5 mW of it the macros' stated figures; estimate | signoff `power`, final_pass12_d20, 25c4bc5/21216ab |
 | static IR drop | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; estimate | signoff `ir`, final_pass12_d20, 25c4bc5/21216ab |
 | port budgets, exceptions, clocks | the specification's | sdc, constrained, exceptions and clocks pass in both modes | signoff, final_pass12_d20, 25c4bc5/21216ab |
