@@ -18,8 +18,9 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 
 eco_SETTINGS = NUM_THREADS=$(ECO_STAGE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
   ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE)
-eco_INPUTS = $(ECO_BASE) $(ECO_BUILD)/1_synth.v eco/eco_stage.tcl eco/eco_patch.py eco/eco_netlist.py scripts/loop_paths.tcl \
-  eco/eco_check.py flow/settings.tcl flow/report.tcl flow/route_retry.tcl flow/grt_layers.tcl $(TREE_SDC_FILES)
+eco_INPUTS = $(ECO_BASE) $(ECO_BUILD)/1_synth.v eco/eco_run.sh eco/eco_stage.tcl eco/eco_common.tcl eco/eco_route.tcl \
+  eco/eco_finish.tcl eco/eco_patch.py eco/eco_netlist.py scripts/loop_paths.tcl eco/eco_check.py flow/settings.tcl \
+  flow/report.tcl flow/route_retry.tcl flow/grt_layers.tcl $(TREE_SDC_FILES)
 eco_gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 eco_gds_INPUTS = $(ECO_STAGE_BUILD)/6_final.def eco/eco_stage.mk
 
@@ -35,11 +36,10 @@ $(ECO_STAGE_STAMPS)/%.hash: FORCE
 # The netlist and DEF come with the database.
 $(ECO_STAGE_BUILD)/6_final.def $(ECO_STAGE_BUILD)/6_final.v: $(ECO_STAGE_BUILD)/6_final.odb
 $(ECO_STAGE_BUILD)/6_final.odb: $(ECO_STAGE_STAMPS)/eco.hash
-	set -o pipefail; mkdir -p $(ECO_STAGE_LOGS); export SDC_FILES="$(TREE_SDC_FILES)" ECO_BUILD=$(ECO_STAGE_BUILD) \
+	export SDC_FILES="$(TREE_SDC_FILES)" ECO_BUILD=$(ECO_STAGE_BUILD) \
 	  ECO_BASE=$(ECO_BASE) ECO_PATCHED=$(ECO_BUILD)/1_synth.v ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) \
 	  ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) NUM_THREADS=$(ECO_STAGE_THREADS) OPENROAD_EXE=$(OPENROAD) YOSYS=$(YOSYS); \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(ECO_STAGE_THREADS) -exit eco/eco_stage.tcl \
-	  2>&1 | tee $(ECO_STAGE_LOGS)/6_eco.log
+	  bash eco/eco_run.sh
 
 # GDS
 # The same merge as the base's, with a layer file whose LEF paths count from

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/report.tcl
-source flow/route_retry.tcl
+source eco/eco_common.tcl
 source flow/grt_layers.tcl
 source scripts/loop_paths.tcl
 
@@ -21,31 +21,6 @@ set_kit_padding
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
-# Cells with signal pins and their nets, for eco/eco_patch.py and the check.
-proc write_connectivity {block path} {
-  set out [open $path w]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ni {CORE BLOCK CORE_TIEHIGH CORE_TIELOW}} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    puts $out "I [$inst getName] [$master getName] $x $y [$inst isDoNotTouch]"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      set net [$iterm getNet]
-      puts $out "P [[$iterm getMTerm] getName] [$iterm getIoType] [expr {$net eq "NULL" ? "-" : [$net getName]}]"
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    puts $out "B [$bterm getName] [$bterm getIoType] [expr {$net eq "NULL" ? "-" : [$net getName]}]"
-  }
-  close $out
-}
 
 # PATCHED NETLIST
 set cell_liberty [kit_liberty $setup_corner [lsort -unique [concat $vt_main $vt_repair]]]
@@ -70,10 +45,6 @@ set new_cells {}
 set spares_used {}
 set endpoint_nets {}
 set endpoint_pins {}
-
-proc elapsed {step} {
-  puts "eco: $step at [expr {[clock seconds] - $::started}] s"
-}
 
 proc touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
@@ -466,14 +437,14 @@ dict for {name net} $touched {
 # grt::GlobalRouter::updateDirtyRoutes after 24 minutes, and with the
 # stage's layers set, -allow_congestion and 3 congestion iterations it was
 # still maze routing when it was stopped after 28 minutes (runs/eco_stage_dev.rst).
-# The detailed router stops with DRT-1231 when a pin of a net that kept its
-# wires has no access point; its retry (flow/route_retry.tcl) routes that
-# net again on the guide it kept from the base's database. eco_pass12_6,
-# which had cleared those guides, stopped on such a pin in its iteration 2
-# after 69 minutes (g_channel[2]...u_bank_state.row_open[14]_reg/D), and
-# clearing them had not shortened iteration 0 (88 thread-minutes to 30% in
-# both eco_pass12_3 and eco_pass12_4), so the nets that kept their wires
-# keep their guides too.
+# The detailed router can stop with DRT-1231 when a pin of a net that kept
+# its wires has no access point; a retry (eco/eco_route.tcl) routes that net
+# again on the guide it kept from the base's database. eco_pass12_6, which
+# had cleared those guides, stopped on such a pin in its iteration 2 after
+# 69 minutes (g_channel[2]...u_bank_state.row_open[14]_reg/D), and clearing
+# them had not shortened iteration 0 (88 thread-minutes to 30% in both
+# eco_pass12_3 and eco_pass12_4), so the nets that kept their wires keep
+# their guides too.
 set_flow_global_routing
 pin_access
 
@@ -484,139 +455,34 @@ close $out
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 elapsed "global route"
 
-set last_iteration {}
-if {$::env(ROUTE_END_ITERATION) >= 0} {
-  set last_iteration [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
-}
-
-# A development run may stop at the global route (ECO_DETAILED_ROUTE 0): the
-# router's pin access and iteration 0 visit the whole block, which took over
-# an hour at 4 threads and 26 GB on route_d20's database.
-set route_start [clock seconds]
-set detailed_route $::env(ECO_DETAILED_ROUTE)
-if {$detailed_route} {
-  foreach net [route_with_retries $block [list -output_drc $reports/drc.rpt -verbose 1 {*}$last_iteration]] {
-    lappend touched_nets $net
-  }
-} else {
-  file delete $reports/drc.rpt
-  puts "eco: detailed route skipped, so the touched nets have guides and no wires"
-}
-set route_time [expr {[clock seconds] - $route_start}]
-elapsed route
-
-# Violations whose sources name a touched net.
-set names {}
-foreach net $touched_nets {
-  dict set names [$net getName] 1
-}
-set violations 0
-set touched_violations 0
-if {[file exists $reports/drc.rpt]} {
-  set report [open $reports/drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    } elseif {[regexp {srcs:(.*)} $line -> sources]} {
-      foreach word [split [string map {net: {}} $sources]] {
-        if {[dict exists $names $word]} {
-          incr touched_violations
-          break
-        }
-      }
-    }
-  }
-  close $report
-}
-
-# FILL AND SUPPLIES
-set fill_cells {}
-foreach vt [lsort -unique [concat $vt_main $vt_repair]] {
-  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${base}_ASAP7_75t_[vt_cell_suffix $vt]
-  }
-}
-filler_placement $fill_cells
-
-# dont_touch blocks global_connect, as in the final stage.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-check_antennas -report_file $reports/antennas.rpt
-check_placement -verbose
-
-# SCAN CHAIN REPORT
-set chains [trace_scan_chains $block]
-set out [open $reports/scan_chains.txt w]
-puts $out "# chain position instance, from scan_in to scan_out; each flop inverts"
-set index 0
-foreach chain $chains {
-  lassign $chain port end flops
-  if {![string match scan_out* $end]} {
-    error "chain $port ends $end"
-  }
-  set position 0
-  foreach flop $flops {
-    puts $out "$index $position $flop"
-    incr position
-  }
-  incr index
+# HAND-OVER
+# The detailed route runs in processes of its own (eco/eco_route.tcl), so
+# that a retry after DRT-1231 starts from this database and not from a
+# router that an aborted iteration has left half-updated, and the rest of
+# the stage then continues in eco/eco_finish.tcl. Both read the figures of
+# this part from eco_state.tcl.
+write_db $objects/eco_grt.odb
+set out [open $objects/eco_state.tcl w]
+puts $out "# written by eco/eco_stage.tcl, read by eco/eco_route.tcl and eco/eco_finish.tcl"
+foreach {name value} [list \
+    started $started \
+    added_names [lmap inst $added {$inst getName}] \
+    spares_used_names [lmap inst $spares_used {$inst getName}] \
+    new_flop_count [llength $new_flops] \
+    moved $moved \
+    over_limit $over_limit \
+    hold_buffers $hold_buffers \
+    swapped $swapped \
+    resized $resized \
+    resized_spare_count [dict size $resized_spares] \
+    repair_buffers $repair_buffers \
+    changed_setup $changed_setup \
+    changed_hold $changed_hold \
+    loop_lines $loop_lines \
+    removed $removed \
+    touched_names [lmap net $touched_nets {$net getName}] \
+    endpoint_pin_names [lmap iterm $endpoint_pins {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] {
+  puts $out [list set $name $value]
 }
 close $out
-
-# CHECK OF THE CARRIED LOGIC
-# The edited database is simulated against the patched netlist again, on
-# patterns of a seed of its own, at every register input and output port.
-write_connectivity $block $objects/eco_cells.txt
-exec python3 eco/eco_check.py --design $objects/eco_cells.txt --patched $patched_json \
-  --liberty {*}$cell_liberty --report $reports/check.txt >@stdout 2>@1
-
-# OUTPUTS
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-
-# REPORTS
-set summary [open $reports/eco.txt w]
-puts $summary "input $::env(ECO_BASE)"
-puts $summary "patched netlist $::env(ECO_PATCHED)"
-puts $summary "cells added [llength $added]"
-puts $summary "cells moved $moved"
-puts $summary "added and moved [expr {[llength $added] + $moved}] of at most $::env(ECO_CELL_LIMIT)[expr {$over_limit ? ", over the limit" : ""}]"
-puts $summary "spares used [llength $spares_used]"
-puts $summary "new flops [llength $new_flops]"
-puts $summary "hold buffers $hold_buffers"
-puts $summary "cells swapped to SLVT $swapped"
-puts $summary "cells of the patch resized $resized, taken spares among them [dict size $resized_spares]"
-puts $summary "buffers inserted by the setup repair $repair_buffers"
-puts $summary "changed endpoints after repair, placement parasitics: setup $changed_setup ps at $setup_corner, hold $changed_hold ps at $hold_corner"
-foreach line $loop_lines {
-  puts $summary "$line at $setup_corner after repair, placement parasitics"
-}
-puts $summary "dead cells removed $removed"
-puts $summary "touched nets [llength $touched_nets]"
-if {$detailed_route} {
-  puts $summary "route violations $violations, on touched nets $touched_violations"
-}
-if {$detailed_route} {
-  puts $summary "detailed route $route_time s, last iteration $::env(ROUTE_END_ITERATION)"
-} else {
-  puts $summary "detailed route skipped (ECO_DETAILED_ROUTE 0), touched nets not routed"
-}
-puts $summary "stage [expr {[clock seconds] - $started}] s"
-close $summary
-puts [exec cat $reports/eco.txt]
-estimate_parasitics -placement
-report_stage_timing $reports
-report_checks -path_delay max -to [changed_pins] -group_path_count 10 -endpoint_path_count 1 -scenes $setup_corner \
-  -fields {slew capacitance fanout} -digits 1 > $reports/changed_setup_paths.txt
-report_checks -path_delay min -to [changed_pins] -group_path_count 10 -endpoint_path_count 1 -scenes $hold_corner \
-  -fields {slew capacitance fanout} -digits 1 > $reports/changed_hold_paths.txt
+elapsed "global route and hand-over"

@@ -5,9 +5,11 @@ SELFTEST_INPUTS := tests/checks
 SELFTEST_EXPECT := bash $(SELFTEST_INPUTS)/expect.sh
 SELFTEST_CLOCK := $(SELFTEST_INPUTS)/clock
 
-.PHONY: check-selftest selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump
+.PHONY: check-selftest selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump \
+  selftest-eco-route
 
-check-selftest: selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump
+check-selftest: selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump \
+  selftest-eco-route
 	@echo "check-selftest: every check failed on its bad input and passed on its good one"
 
 # THRESHOLD VOLTAGE SHARE
@@ -95,3 +97,21 @@ selftest-bump:
 	  && cat $(SELFTEST_BUILD)/power_sources.toml'
 	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/bump_bad.log "um holds no pad" \
 	  $(PYTHON) scripts/bump_sources.py $(SELFTEST_BAD_DIE) $(SELFTEST_BUILD)/power_sources_bad.toml
+
+# ECO ROUTE ATTEMPTS
+# eco/eco_run.sh with a stand-in for openroad: a route that stops twice with
+# DRT-1231 (exit 3) and then passes gets the finish; four stops, or one
+# other failure, fail the stage.
+SELFTEST_ECO_STUB := $(SELFTEST_INPUTS)/eco_route_stub.sh
+SELFTEST_ECO_RUN = rm -f $(SELFTEST_BUILD)/eco_$(1)/count; ECO_BUILD=$(SELFTEST_BUILD)/eco_$(1) ECO_DETAILED_ROUTE=1 \
+  NUM_THREADS=1 OPENROAD_EXE=$(SELFTEST_ECO_STUB) STUB_COUNT=$(SELFTEST_BUILD)/eco_$(1)/count STUB_ROUTE_OK_AT=$(2) \
+  STUB_ROUTE_FAIL=$(3) bash eco/eco_run.sh
+
+selftest-eco-route:
+	@mkdir -p $(SELFTEST_BUILD)/eco_retried $(SELFTEST_BUILD)/eco_stopped $(SELFTEST_BUILD)/eco_failed
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/eco_retried.log "stub: finish" \
+	  bash -c '$(call SELFTEST_ECO_RUN,retried,3,3)'
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/eco_stopped.log "eco: detailed route attempt 4 failed with status 3" \
+	  bash -c '$(call SELFTEST_ECO_RUN,stopped,9,3)'
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/eco_failed.log "eco: detailed route attempt 1 failed with status 1" \
+	  bash -c '$(call SELFTEST_ECO_RUN,failed,2,1)'

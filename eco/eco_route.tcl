@@ -1,0 +1,196 @@
+# DETAILED ROUTE OF THE ECO
+# A process of its own, started by eco/eco_run.sh after eco/eco_stage.tcl:
+# it reads the stage's globally routed database (objects/eco_grt.odb), takes
+# the wires off the nets that earlier attempts named in DRT-1231, routes,
+# and writes objects/eco_routed.odb. It exits with 3 after DRT-1231, having
+# added the named pins and their nets to objects/route_retries.txt, so that
+# the driver can start it again on the same database.
+#
+# A retry inside one process is not used. The router keeps its own copy of
+# the design between calls, and a start after an aborted one carries the
+# aborted iteration's state: a development route on the flow's own small
+# example design, started again after a first start was abandoned after one
+# step, was left at 7 violations that its later iterations did not touch,
+# where the same route from a fresh start ended at 0; and the release
+# clone's route, started again in its process after DRT-1231, left 3,250
+# violations after iteration 0 against 1,625 in its first start (rel1).
+#
+# STEPS
+# On a database that already has wires, the router runs its first three
+# iterations (offsets 0, -2 and -5) in its incremental mode, which routes
+# only the nets without wires but builds a worker on every clip of the
+# block, and then repairs violations from its iteration 3 on. Both stops on
+# a routed database of this block came in the incremental iteration with
+# offset -5 (iteration 2): DRT-1231 on a wired register's pin in
+# eco_pass12_6 after 69 minutes, and again when the release clone's route
+# continued from its iteration-7 checkpoint (rel1,
+# u_command_crossbar.queue_write_command[232]_reg/SI). Each incremental
+# iteration costs 25 to 35 minutes at 14 threads on this block.
+#
+# The route therefore runs the router step by step (detailed_route
+# -single_step_dr, then one drt::step_dr per iteration, then drt::step_end):
+# the incremental iterations with offsets 0 and -2, and then the router's
+# own schedule from iteration 3 on, with its costs, until no violation is
+# left. The router's iteration 2 is left out. The router's own loop also
+# widens the clip of its repair iterations while workers are congested,
+# which a step does not; the steps keep the base sizes.
+#
+# Each step is: the router's iteration number, clip size in global cells,
+# offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker
+# decay, rip-up mode (0 violations only, 1 every net, 2 near violations,
+# 3 incremental) and whether to follow the guides. The costs are the
+# router's route-shape cost (8) and marker cost (32) times its factors.
+source flow/settings.tcl
+source flow/route_retry.tcl
+source eco/eco_common.tcl
+
+proc eco_route_steps {} {
+  return {
+    {0  7  0  3   8   0   8 0.950 3 1}
+    {1  7 -2  3   8   8   8 0.950 3 1}
+    {3  7  0  8   8  32  16 0.950 0 0}
+    {4  7 -1  8   8  32  16 0.950 0 0}
+    {5  7 -2  8   8  32  16 0.950 0 0}
+    {6  7 -3  8   8  32  16 0.950 0 0}
+    {7  7 -4  8   8  32  16 0.950 0 0}
+    {8  7 -5  8   8  32  16 0.950 0 0}
+    {9  7 -6  8   8  32  16 0.950 0 0}
+    {10 7  0  8  16  32  24 0.950 0 0}
+    {11 7 -1  8  16  32  24 0.950 0 0}
+    {12 7 -2  8  16  32  24 0.950 0 0}
+    {13 7 -3  8  16  32  24 0.950 0 0}
+    {14 7 -4  8  16  32  24 0.950 0 0}
+    {15 7 -5  8  16  32  32 0.950 0 0}
+    {16 7 -6  8  16  32  32 0.950 0 0}
+    {17 7 -3  8   8  32  32 0.950 1 0}
+    {18 7  0  8  32  32  32 0.950 0 0}
+    {19 7 -1  8  32  32  32 0.950 0 0}
+    {20 7 -2  8  32  32  80 0.950 0 0}
+    {21 7 -3  8  32  32  80 0.950 0 0}
+    {22 7 -4  8  32  32  80 0.950 0 0}
+    {23 7 -5  8   8  32  80 0.950 2 0}
+    {24 7 -6  8  32  32  80 0.950 0 0}
+    {25 5 -2  8   8  32  80 0.950 1 0}
+    {26 7  0  8  64  64  80 0.950 0 0}
+    {27 7 -1  8  64  64  80 0.950 0 0}
+    {28 7 -2  8  64  64  80 0.950 0 0}
+    {29 7 -3  8  64  64  80 0.950 0 0}
+    {30 7 -4  8   8  32 400 0.950 2 0}
+    {31 7 -5  8  64  64 400 0.950 0 0}
+    {32 7 -6  8  64  64 400 0.950 0 0}
+    {33 3 -1  8   8  32 400 0.950 1 0}
+    {34 7  0  8 128 128 400 0.950 0 0}
+    {35 7 -1  8 128 128 400 0.950 0 0}
+    {36 7 -2  8 128 128 400 0.950 0 0}
+    {37 7 -3  8   8  32 400 0.950 2 0}
+    {38 7 -4  8 128 128 400 0.950 0 0}
+    {39 7 -5  8 128 128 400 0.950 0 0}
+    {40 7 -6  8 128 128 800 0.990 0 0}
+    {41 3 -2  8   8  32 800 0.990 1 0}
+    {42 7  0 16 128 128 800 0.990 0 0}
+    {43 7 -1 16 128 128 800 0.990 0 0}
+    {44 7 -2 16   8  32 800 0.990 2 0}
+    {45 7 -3 16 128 128 800 0.990 0 0}
+    {46 7 -4 16 128 128 800 0.990 0 0}
+    {47 7 -5 16 128 128 800 0.990 0 0}
+    {48 7 -6 16 128 128 800 0.990 0 0}
+    {49 3  0  8   8  32 800 0.990 1 0}
+    {50 7  0 32 256 256 800 0.999 0 0}
+    {51 7 -1 32   8  32 800 0.999 2 0}
+    {52 7 -2 32 256 256 800 0.999 0 0}
+    {53 7 -3 32 256 256 800 0.999 0 0}
+    {54 7 -4 32 256 256 800 0.999 0 0}
+    {55 7 -5 32 256 256 800 0.999 0 0}
+    {56 7 -6 32 256 256 800 0.999 0 0}
+    {57 3 -1  8   8  32 800 0.999 1 0}
+    {58 7  0 64   8  32 800 0.999 2 0}
+    {59 7 -1 64 512 512 800 0.999 0 0}
+    {60 7 -2 64 512 512 800 0.999 0 0}
+    {61 7 -3 64 512 512 800 0.999 0 0}
+    {62 7 -4 64 512 512 800 0.999 0 0}
+    {63 7 -5 64 512 512 800 0.999 0 0}
+    {64 7 -6 64 512 512 800 0.999 0 0}
+  }
+}
+
+# The stepped route. END ends it after the step of the router's iteration
+# END or the first one past it (negative: no end before the schedule's).
+# Returns the violations left.
+proc eco_stepped_route {end arguments} {
+  detailed_route -single_step_dr {*}$arguments
+  set left -1
+  foreach step [eco_route_steps] {
+    set iteration [lindex $step 0]
+    set step_start [clock seconds]
+    drt::step_dr {*}[lrange $step 1 end]
+    set left [drt::detailed_route_num_drvs]
+    puts "eco route: iteration $iteration left $left violations in [expr {[clock seconds] - $step_start}] s"
+    if {$left == 0 || ($end >= 0 && $iteration >= $end)} {
+      break
+    }
+  }
+  drt::step_end
+  return $left
+}
+
+set build $::env(ECO_BUILD)
+set reports $build/reports
+set objects $build/objects
+source $objects/eco_state.tcl
+set retries $objects/route_retries.txt
+
+read_db $objects/eco_grt.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Nets named by DRT-1231 in an earlier attempt lose their wires and are
+# routed on their guides.
+set named {}
+if {[file exists $retries]} {
+  set in [open $retries]
+  foreach line [split [string trim [read $in]] \n] {
+    lassign $line pin name
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+      error "DRT-1231 named $pin, whose net $name is missing or has no global route guide"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set named $name 1
+  }
+  close $in
+  puts "eco route: [dict size $named] nets named in earlier attempts are routed again"
+}
+
+set route_start [clock seconds]
+utl::teeStringBegin
+set failed [catch {eco_stepped_route $::env(ROUTE_END_ITERATION) [list -output_drc $reports/drc.rpt -verbose 1]} \
+  result options]
+set log [utl::teeStringEnd]
+set out [open $objects/route_times.txt a]
+puts $out [expr {[clock seconds] - $route_start}]
+close $out
+if {$failed} {
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline \
+    {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]]
+  if {$result ne "DRT-1231" || [llength $pins] == 0} {
+    return -options $options $result
+  }
+  set out [open $retries a]
+  foreach pin $pins {
+    set net [pin_net $block $pin]
+    if {$net eq "NULL"} {
+      error "DRT-1231 names $pin, which has no net in the block"
+    }
+    if {[dict exists $named [$net getName]]} {
+      error "DRT-1231 again on $pin, whose net [$net getName] an earlier attempt had already routed again"
+    }
+    puts $out [list $pin [$net getName]]
+    puts "eco route: DRT-1231 on $pin, net [$net getName] is routed again in the next attempt"
+  }
+  close $out
+  exit 3
+}
+puts "eco route: $result violations left after [expr {[clock seconds] - $route_start}] s"
+write_db $objects/eco_routed.odb

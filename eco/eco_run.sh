@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# ECO STAGE DRIVER, called by eco/eco_stage.mk with the stage's settings in
+# the environment. eco/eco_stage.tcl edits, repairs, places and routes the
+# patch globally; eco/eco_route.tcl routes it in detail, in a fresh process
+# for each attempt, and is started again on the same database while it
+# stops with DRT-1231 (exit 3), at most four attempts in all;
+# eco/eco_finish.tcl fills, checks and writes the outputs.
+set -euo pipefail
+log=$ECO_BUILD/logs/6_eco.log
+mkdir -p "$(dirname "$log")" "$ECO_BUILD/objects"
+: > "$log"
+
+run() {
+  QT_QPA_PLATFORM=offscreen "$OPENROAD_EXE" -no_init -no_splash -threads "$NUM_THREADS" -exit "$1" 2>&1 | tee -a "$log"
+}
+
+run eco/eco_stage.tcl
+if [ "$ECO_DETAILED_ROUTE" != 0 ]; then
+  rm -f "$ECO_BUILD/objects/route_retries.txt" "$ECO_BUILD/objects/route_times.txt" "$ECO_BUILD/objects/eco_routed.odb"
+  attempt=1
+  while :; do
+    status=0
+    run eco/eco_route.tcl || status=$?
+    if [ "$status" = 0 ]; then
+      break
+    fi
+    if [ "$status" != 3 ] || [ "$attempt" = 4 ]; then
+      echo "eco: detailed route attempt $attempt failed with status $status" | tee -a "$log"
+      exit 1
+    fi
+    attempt=$((attempt + 1))
+    echo "eco: detailed route attempt $attempt after DRT-1231" | tee -a "$log"
+  done
+fi
+run eco/eco_finish.tcl
