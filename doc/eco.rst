@@ -415,17 +415,55 @@ cells, and a resized spare that the legalization moves counts as moved.
 Routing the touched nets
 ------------------------
 
-The touched nets (2,855 on final_pass12_d20) lose their wires and get a
-global route of the whole block, in which every net that kept its wires
-stays as it is and takes up its tracks. The detailed router then keeps
-those wires in its first three iterations, which visit the whole block,
-and may rip them up only from iteration 3 on. On final_pass12_d20 at 14
-threads, iterations 0 and 1 left 30,168 and 11,145 violations in about 22
-and 25 minutes at up to 42.7 GB (eco_pass12_6). The router can stop with
-DRT-1231 when a wired net's pin loses its access point during those
-iterations, as it did in iteration 2 of that run; the stage's retry then
-routes that net again on the guide the base's database keeps for it and
-starts the route again.
+The touched nets (2,855 on final_pass12_d20) lose their wires. They then
+get a global route of the whole block, in which every net that kept its
+wires stays as it is and takes up its tracks.
+
+On a database where nets already have wires, the detailed router runs its
+first three iterations (offsets 0, -2 and -5) in its incremental mode.
+This mode routes only the nets without wires, but it still builds a worker
+on every clip of the block. The router starts repairing violations from
+iteration 3 on. Measured runs:
+
+- eco_pass12_6, final_pass12_d20 at 14 threads: iterations 0 and 1 left
+  30,168 and 11,145 violations, in about 25 minutes each, at up to
+  42.7 GB.
+- eco_pass12_6 then stopped with DRT-1231 in iteration 2. The pin belonged
+  to a wired base register that no edit had touched.
+- The release clone's route, continued from a checkpoint, stopped the same
+  way in its iteration 2 (runs/pass12.rst, Release run).
+- An in-process retry of that route then left twice the violations of the
+  first start. The router carries its own copy of the design from one call
+  to the next.
+
+The stage therefore runs in three processes (eco/eco_run.sh):
+
+1. eco/eco_stage.tcl makes the edits, the repair, the legalization and the
+   global route. It writes ``objects/eco_grt.odb`` and ``objects/eco_state.tcl``.
+2. eco/eco_route.tcl routes in detail. Each attempt is a fresh process on
+   ``eco_grt.odb``. After DRT-1231 it records the named pin's net in
+   ``objects/route_retries.txt`` and exits with status 3. The driver then
+   starts it again, and that net loses its wires and is routed on the guide
+   it kept from the base. The driver allows at most four attempts.
+3. eco/eco_finish.tcl fills, connects the supplies, and checks antennas and
+   placement. It writes the scan chain report, checks the carried logic,
+   and writes the outputs and the summary.
+
+The route runs the router step by step (``detailed_route -single_step_dr``,
+one ``drt::step_dr`` for each iteration, ``drt::step_end``). The steps are
+the incremental iterations with offsets 0 and -2, then the router's own
+schedule from iteration 3 on, with its costs and rip-up modes, until no
+violation is left. The router's iteration 2 is left out, because both stops
+came there. Two differences from the router's own loop remain: that
+iteration is missing, and the clip does not widen while workers are
+congested.
+
+The attempt loop has a self-test on a stand-in for openroad (``make
+selftest-eco-route``, part of ``make check-selftest``). The stepped route
+and a retry from a fresh process were tried on the flow's own small example
+design outside the repository before the first run on this block. After a
+first start abandoned after one step, a second start in the same process
+stopped at 7 violations. A fresh start reached 0.
 
 Not yet checked are timing with routed wires, the end of the ECO's detailed
 route, and the protocol model of the scheduler pipeline, which has no

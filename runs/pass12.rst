@@ -303,8 +303,48 @@ in iteration 8 when this record was written, three hours after it
 started. A run of ``make route`` with unchanged inputs continues from the
 newest checkpoint.
 
-To finish the release run, the clone pulls main's head, confirms that no
-stamp up to the route changes, and runs ``make signoff NUM_THREADS=8
-ROUTE_THREADS=14``. That runs the rest of the route, signoff-base, and
-then the ECO stage, its views and signoff-eco on the clone's own final
-database.
+The route died with the session in its iteration 8.
+
+The next session pulled main (4d91376) into the clone. No stamp up to the
+route had changed. It then ran ``make signoff NUM_THREADS=8
+ROUTE_THREADS=14`` from 05:03 UTC, and the route continued from
+``drt_iter7.odb``. On a database where every net has wires, the router
+runs iterations 0 to 2 in its incremental mode. These iterations route
+only nets without wires, but they still build a worker on every clip of the
+block:
+
+- Iterations 0 and 1 took 37 minutes each and left 1,625 violations each,
+  against 26 in the checkpoint. Of these, 1,606 were metal spacing on M1
+  and M2.
+- Iteration 2 (offset -5) stopped with DRT-1231 on
+  ``u_command_crossbar.queue_write_command[232]_reg/SI``. That is a pin of
+  a wired net that no edit had touched. It is the same kind of stop that
+  ended eco_pass12_6 in its iteration 2.
+- The retry in flow/route_retry.tcl took the net's wires off and started
+  the router again in the same process. Its iteration 0 took 27 minutes
+  and left 3,250 violations, twice the first start's count.
+
+The run was stopped by hand at 07:15, in the retry's iteration 1, to give
+the machine to the ECO trial below (eco_pass12_8). So no final database came
+from this attempt.
+
+Reading of the retry: the router keeps its own copy of the design between
+calls. A start after an aborted one carries state from the aborted
+iteration. A route of the flow's own small example design, started again
+after a first start was abandoned after one step, stayed at 7 violations
+that later iterations did not touch. The same route from a fresh start
+ended at 0. This was a development check outside the repository, run by
+hand. The base's route stages (flow/route.tcl, flow/route_repair.tcl) still
+retry in the same process. They are inputs of the base's stamps and were
+left unchanged, so the clone's stages up to the global route stay valid.
+The ECO stage now retries in a fresh process (13bce4c, doc/eco.rst).
+
+Plan for the release run: in the clone, delete the route's checkpoints, so
+that the route starts from the global route as route_pass12_d20 did. That
+route converged in 3 h 9 min at 14 threads, and its iterations 0 to 7
+repeat exactly in the clone. Then run ``make signoff`` at a commit with no
+change to a base input. The base takes about 4 h 20 min from the global
+route to the end of signoff-base. The ECO stage and signoff-eco take about
+3 h more, so the run spans two sessions. A second ``make signoff`` in the
+next session finds the base up to date, runs signoff-base again and then
+the ECO.
