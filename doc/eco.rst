@@ -465,6 +465,17 @@ design outside the repository before the first run on this block. After a
 first start abandoned after one step, a second start in the same process
 stopped at 7 violations. A fresh start reached 0.
 
+The first run on this block (eco_pass12_8, runs/pass12.rst) had no
+DRT-1231. Its repair iterations removed only about 5% of the violations
+each: 7,825 after iteration 3 and 7,371 after iteration 4. The run was
+stopped there, so the route has not yet reached its end.
+
+A repair step started afresh finds nothing to repair, because the router
+knows violations only from its own iterations in the same process. On the
+small example design, a repair step on a database with 63 violations
+reported 0. A route continued from a written database must therefore
+begin with an incremental step, and that step visits the whole block.
+
 Not yet checked are timing with routed wires, the end of the ECO's detailed
 route, and the protocol model of the scheduler pipeline, which has no
 postponement. The scan stitching of the new flops was checked on the

@@ -268,11 +268,51 @@ marks in its summary instead of stopping (75dba63).
   its iterations, as in the routed repair's reroutes of pass10.
   The guides stay on every net again from 4c99308.
 
+- eco_pass12_8 (13bce4c, 14 threads). This was the first run of the stage
+  in three processes (doc/eco.rst, Routing the touched nets). It ran
+  ``make signoff-eco ECO_BASE=build/eco_base/6_final.odb NUM_THREADS=8
+  ROUTE_THREADS=14`` from 07:17 UTC.
+
+  - The edits, repair and placement repeat eco_pass12_6: 1,131 gates (156
+    on spares), 3 flops, 37 setup buffers, 1,015 cells added and none
+    moved. The changed endpoints are at +11.8 ps and the loop at +70.1 ps
+    (channel 2), both at placement parasitics.
+  - The global route of the 2,855 touched nets gave 104,950 um with no
+    overflow. The base's wires took 1.49 million of the block's 3.65
+    million global-route resources, which leaves 2.16 million, and the
+    touched nets used 7.0% of that.
+  - Part 1 ended after 539 s. The detailed route then ran step by step in
+    one attempt, without DRT-1231 by the time it was stopped. Violations
+    after each step, at up to 39.4 GB:
+
+    ======================  ==========  ======
+    step                    violations  time
+    ======================  ==========  ======
+    iteration 0 (INCR, 0)   26,900      41 min
+    iteration 1 (INCR, -2)  11,168      40 min
+    iteration 3 (DRC)       7,825       33 min
+    iteration 4 (DRC)       7,371       25 min
+    ======================  ==========  ======
+
+  - The repair iterations remove only a few hundred violations each.
+    Iteration 3 on the same violation types took the base's own route from
+    8,647 to 732 violations (route_pass12_d20).
+  - Most of the violations are on M2 to M4. After iteration 3 the counts
+    were 3,653 end-of-line keep-out, 2,162 shorts, 827 end-of-line, 725
+    metal spacing and 407 cut spacing. The router's report was not
+    written, since the route never reached its end, so where these
+    violations lie has not been read.
+  - At that rate the route would not end within the session. The run was
+    stopped by hand after iteration 5 had started (about 10:20), so it
+    wrote no database.
+
 No ECO database exists yet, so the ECO's routed figures, its sign-off run
-and its views are still to come. The detailed route of the ECO takes at
-least the three whole-block iterations (about 70 minutes at 14 threads) and
-about 42 GB, so it cannot run beside the base's detailed route (38 GB) on
-this machine.
+and its views are still to come. The detailed route of the ECO needs at
+least the two incremental whole-block iterations (80 minutes at 14 threads
+with the base's guides kept) and about 40 GB. It cannot run beside the
+base's detailed route (38 GB) on this machine. Its repair iterations are
+the open question: on eco_pass12_8 they remove about 5% of the violations
+each.
 
 Release run
 -----------

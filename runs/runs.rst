@@ -50,12 +50,22 @@ standard-cell area without macros.
    * - route_rel1_d20
      - 75dba63
      - 20
-     - release run's clean clone, every stage by make from synthesis (NUM_THREADS 8, ROUTE_THREADS 14); detailed route started 01:50 UTC, 43,338, 10,279, 8,647, 732, 246, 155, 95 and 26 violations after iterations 0 to 7 (the counts of route_pass12_d20), checkpoint after each; still running at the record (runs/pass12.rst, Release run)
+     - release run's clean clone, every stage by make from synthesis (NUM_THREADS 8, ROUTE_THREADS 14); detailed route started 01:50 UTC, 43,338, 10,279, 8,647, 732, 246, 155, 95 and 26 violations after iterations 0 to 7 (the counts of route_pass12_d20), checkpoint after each; died with the session in iteration 8; continued at 4d91376 from the iteration-7 checkpoint: the incremental iterations 0 and 1 left 1,625 violations each (37 min each), iteration 2 stopped with DRT-1231 on u_command_crossbar.queue_write_command[232]_reg/SI, the in-process retry's iteration 0 left 3,250; stopped by hand, no database (runs/pass12.rst, Release run)
      -
      -
      -
      - global route 0
-     - 26 after iteration 7 (running)
+     - 3,250 after the retry's iteration 0 (stopped)
+     -
+   * - eco_pass12_8
+     - 13bce4c
+     - 20
+     - ECO stage in three processes on final_pass12_d20 (make signoff-eco, ECO_STAGE_THREADS 14, guides kept): same edits and repair as eco_pass12_6 (1,015 cells added, none moved); global route 104,950 um, no overflow; stepped detailed route, one attempt, no DRT-1231: 26,900, 11,168, 7,825 and 7,371 violations after iterations 0, 1, 3 and 4 (41, 40, 33 and 25 min, peak 39.4 GB); stopped by hand in iteration 5, no database (runs/pass12.rst)
+     - +11.8 (changed endpoints, placement)
+     -
+     - +34.0
+     - 0
+     - 7,371 after iteration 4 (stopped)
      -
    * - eco_pass12_6
      - c48ebd3

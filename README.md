@@ -33,23 +33,37 @@ stage adds 1,015 cells (975 new gates, 3 flops and 37 setup buffers, with
 156 gates on spares) against the limit of 400, because the base netlist has
 no ungated entry match to reuse (open, `signoff/pending`); its setup repair
 of the patch leaves the changed endpoints at +11.8 ps at placement
-parasitics (c48ebd3). Its detailed route keeps every wired net in its first
-three iterations, which visit the whole block: eco_pass12_6 left 30,168 and
-11,145 violations after iterations 0 and 1 and then stopped in iteration 2,
-after 69 minutes, with DRT-1231 on a pin of a wired net whose guide the run
-had cleared (`runs/pass12.rst`; the guides are kept again from 4c99308).
-kigoma_eco has had no sign-off run, and `make signoff-eco`, `make eco-views`
+parasitics (c48ebd3).
+
+The ECO's detailed route has never reached its end:
+
+- eco_pass12_6 stopped with DRT-1231 in the router's incremental iteration
+  2, on a pin of a wired base register.
+- The stage now runs in three processes (13bce4c, doc/eco.rst). Its
+  detailed route leaves out that iteration and steps through the router's
+  own schedule. After DRT-1231 it starts again in a fresh process.
+- The first run of that route, eco_pass12_8, left 26,900, 11,168, 7,825
+  and 7,371 violations after iterations 0, 1, 3 and 4, at 25 to 41 min
+  each. It had no DRT-1231, and it was stopped by hand because its repair
+  iterations remove only about 5% each (`runs/pass12.rst`).
+
+kigoma_eco has had no sign-off run. `make signoff-eco`, `make eco-views`
 and `make eco-view-reports` have not yet run on an ECO database.
 
-**No release has been made.** `make signoff` now runs both levels. As the
-first part of a clean-checkout `make signoff`, a clean clone of 75dba63
-built the base by make through the global route. Its detailed route then
-repeated route_pass12_d20's violation counts through iteration 7 (26
-violations), with a checkpoint after each iteration, and was still running
-at this commit (rel1, `runs/pass12.rst`, section Release run). The base's
-detailed route (about 3 hours, 38 GB) and the ECO's (over 70 minutes,
-42 GB) cannot run side by side on this machine. The whole release run is
-longer than one session.
+**No release has been made.** `make signoff` runs both levels. The release
+clone (rel1, clean clone of 75dba63) built the base by make through the
+global route. Its detailed route repeated route_pass12_d20's violation
+counts through iteration 7 and then died with the session. When that route
+continued from its checkpoint, the router's incremental iteration 2
+stopped with DRT-1231. The in-process retry then left twice the first
+start's violations, and the run was stopped (`runs/pass12.rst`, section
+Release run).
+
+The next release run deletes the clone's route checkpoints, so that the
+route starts from the global route as route_pass12_d20 did. The whole run
+is longer than one session: about 4 h 20 min for the base through
+signoff-base, then the ECO. The base's detailed route (38 GB) and the
+ECO's (about 40 GB) cannot run side by side on this machine.
 
 ## Targets and results
 
@@ -147,7 +161,7 @@ The build folder is `build/`; a link to a cache folder is fine.
 | `make eco-bench eco-compare` | the testbench on the patched RTL at thresholds 0, 1 and 7, and the pins compared with the base cycle for cycle at 0 and 1 |
 | `make eco-gate-bench` | the same runs on a netlist (`ECO_NETLIST`, default the patched synthesis) |
 | `make eco-function` | `signoff run` of the change's function checks from the patched copy |
-| `make eco` | the ECO stage on the routed base (`ECO_BASE`), to `build/kigoma_eco` and its GDS; a change that adds or moves more than 400 cells (`ECO_CELL_LIMIT`) is carried to the end and marked over the limit in `reports/eco.txt`, and `make signoff-eco` fails on it |
+| `make eco` | the ECO stage on the routed base (`ECO_BASE`), to `build/kigoma_eco` and its GDS, in three processes (`eco/eco_run.sh`: edits to global route, detailed route started afresh after DRT-1231 up to four attempts, finish); a change that adds or moves more than 400 cells (`ECO_CELL_LIMIT`) is carried to the end and marked over the limit in `reports/eco.txt`, and `make signoff-eco` fails on it |
 | `make eco-views eco-view-reports` | the same views and reports from the ECO database, in `build/kigoma_eco/views` |
 | `make signoff-eco` | the ECO stage and the ECO revision's views, then `signoff run` on kigoma_eco and beside it the views' timing reports and the own scan, reset, Vt and clock checks on the ECO database; it also fails when the stage's summary marks the change as over the cell limit |
 | `make eco-bench-selftest` | four broken postponement terms, each of which the testbench must fail |
