@@ -467,8 +467,24 @@ stopped at 7 violations. A fresh start reached 0.
 
 The first run on this block (eco_pass12_8, runs/pass12.rst) had no
 DRT-1231. Its repair iterations removed only about 5% of the violations
-each: 7,825 after iteration 3 and 7,371 after iteration 4. The run was
-stopped there, so the route has not yet reached its end.
+each: 7,825 after iteration 3, 7,371 after iteration 4 and 7,018 after
+iteration 5. The run was stopped there, so the route has not yet reached
+its end.
+
+Where the patch lies was read from eco_pass12_8's globally routed
+database, by a script run by hand. The 1,015 added cells fill only 16 of
+the block's 77 squares of 20 x 20 um:
+
+- 221 cells in the square at 60 to 80 um by 20 to 40 um;
+- 163 in each of two more squares;
+- 140 and 110 in two others.
+
+The 2,855 touched nets have a median half-perimeter of 21.8 um, and 10%
+of them are over 43.1 um. The violations after iteration 5 were not mapped,
+because the router writes its report only at the end. So the reading that
+they gather where the patch does is not yet measured. A placement of the
+new cells that spreads them, and a map of the violations, are the next
+steps.
 
 A repair step started afresh finds nothing to repair, because the router
 knows violations only from its own iterations in the same process. On the

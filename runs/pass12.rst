@@ -292,6 +292,7 @@ marks in its summary instead of stopping (75dba63).
     iteration 1 (INCR, -2)  11,168      40 min
     iteration 3 (DRC)       7,825       33 min
     iteration 4 (DRC)       7,371       25 min
+    iteration 5 (DRC)       7,018       23 min
     ======================  ==========  ======
 
   - The repair iterations remove only a few hundred violations each.
@@ -303,8 +304,8 @@ marks in its summary instead of stopping (75dba63).
     written, since the route never reached its end, so where these
     violations lie has not been read.
   - At that rate the route would not end within the session. The run was
-    stopped by hand after iteration 5 had started (about 10:20), so it
-    wrote no database.
+    stopped by hand at 10:16 UTC, early in iteration 6, so it wrote no
+    database.
 
 No ECO database exists yet, so the ECO's routed figures, its sign-off run
 and its views are still to come. The detailed route of the ECO needs at

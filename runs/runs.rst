@@ -60,12 +60,12 @@ standard-cell area without macros.
    * - eco_pass12_8
      - 13bce4c
      - 20
-     - ECO stage in three processes on final_pass12_d20 (make signoff-eco, ECO_STAGE_THREADS 14, guides kept): same edits and repair as eco_pass12_6 (1,015 cells added, none moved); global route 104,950 um, no overflow; stepped detailed route, one attempt, no DRT-1231: 26,900, 11,168, 7,825 and 7,371 violations after iterations 0, 1, 3 and 4 (41, 40, 33 and 25 min, peak 39.4 GB); stopped by hand in iteration 5, no database (runs/pass12.rst)
+     - ECO stage in three processes on final_pass12_d20 (make signoff-eco, ECO_STAGE_THREADS 14, guides kept): same edits and repair as eco_pass12_6 (1,015 cells added, none moved); global route 104,950 um, no overflow; stepped detailed route, one attempt, no DRT-1231: 26,900, 11,168, 7,825, 7,371 and 7,018 violations after iterations 0, 1, 3, 4 and 5 (41, 40, 33, 25 and 23 min, peak 39.4 GB); stopped by hand in iteration 6, no database; its 1,015 added cells fill 16 of 77 squares of 20 um, up to 221 in one (doc/eco.rst) (runs/pass12.rst)
      - +11.8 (changed endpoints, placement)
      -
      - +34.0
      - 0
-     - 7,371 after iteration 4 (stopped)
+     - 7,018 after iteration 5 (stopped)
      -
    * - eco_pass12_6
      - c48ebd3

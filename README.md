@@ -42,10 +42,13 @@ The ECO's detailed route has never reached its end:
 - The stage now runs in three processes (13bce4c, doc/eco.rst). Its
   detailed route leaves out that iteration and steps through the router's
   own schedule. After DRT-1231 it starts again in a fresh process.
-- The first run of that route, eco_pass12_8, left 26,900, 11,168, 7,825
-  and 7,371 violations after iterations 0, 1, 3 and 4, at 25 to 41 min
-  each. It had no DRT-1231, and it was stopped by hand because its repair
-  iterations remove only about 5% each (`runs/pass12.rst`).
+- The first run of that route, eco_pass12_8, left 26,900, 11,168, 7,825,
+  7,371 and 7,018 violations after iterations 0, 1, 3, 4 and 5, at 23 to
+  41 min each. It had no DRT-1231. It was stopped by hand, because its
+  repair iterations remove only about 5% each (`runs/pass12.rst`).
+- The patch's 1,015 added cells fill only 16 of the block's 77 squares of
+  20 um, up to 221 cells in one (doc/eco.rst). Spreading them is the next
+  step.
 
 kigoma_eco has had no sign-off run. `make signoff-eco`, `make eco-views`
 and `make eco-view-reports` have not yet run on an ECO database.
