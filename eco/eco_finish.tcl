@@ -1,11 +1,13 @@
 # END OF THE ECO STAGE
 # Started by eco/eco_run.sh after the detailed route (eco/eco_route.tcl), or
-# after eco/eco_stage.tcl alone when ECO_DETAILED_ROUTE is 0: fill, supplies,
-# antenna and placement checks, the scan chain report, the check of the
-# carried logic, the outputs and the summary.
+# after eco/eco_stage.tcl alone when ECO_DETAILED_ROUTE is 0: timing on the
+# routed wires with Vt swaps, fill, supplies, antenna and placement checks,
+# the scan chain report, the check of the carried logic, the outputs and the
+# summary.
 source flow/settings.tcl
 source flow/report.tcl
 source eco/eco_common.tcl
+source scripts/loop_paths.tcl
 
 set build $::env(ECO_BUILD)
 set reports $build/reports
@@ -36,6 +38,47 @@ proc changed_pins {} {
     lappend pins {*}[get_pins [join $pair /]]
   }
   return $pins
+}
+
+# ROUTED TIMING AND THRESHOLD-VOLTAGE REPAIR
+# The routed wires are extracted in a session of their own (flow/extract.tcl,
+# since extraction drops the router's patches from the database in memory)
+# and read into both corners. As in the base's routed repair, the data cells
+# of setup paths under 3 ps at the slow corner take their SLVT twins
+# (flow/slvt_swaps.tcl), and so do the drivers of pins over their slew or
+# capacitance limit (flow/routed_swaps.tcl); a twin shares footprint and
+# pins, so no wire moves, no cell is added or moved, and the extraction stays
+# valid. A driver swap that takes hold under 2 ps is taken back. The clock
+# tree is frozen, so its cells and the registers keep their masters, and the
+# base's clock-side steps are not run. What is left is reported in the
+# summary and judged by the sign-off run.
+set routed_lines {}
+if {$detailed_route} {
+  source flow/slvt_swaps.tcl
+  source flow/routed_swaps.tcl
+  set spef $reports/routed.spef
+  file delete $spef
+  exec env EXTRACT_DB=$objects/eco_routed.odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash \
+    -threads $::env(NUM_THREADS) -exit flow/extract.tcl > $reports/extract_routed.log 2>@1
+  if {![file exists $spef]} {
+    error "extraction of $objects/eco_routed.odb wrote no $spef"
+  }
+  foreach corner [list $setup_corner $hold_corner] {
+    read_spef -corner $corner $spef
+  }
+  set routed_before [format "routed wires before the swaps: setup %.1f ps at %s, hold %.1f ps at %s and %s" \
+    [worst_setup] $setup_corner [worst_hold] $hold_corner $setup_corner]
+  puts "eco: $routed_before"
+  lassign [swap_failing_paths "routed swaps" 3] routed_swapped
+  set driver_swaps [swap_slow_edge_drivers "slow edges" 2]
+  set routed_after [format "routed wires after %d data and %d driver swaps to SLVT: setup %.1f ps at %s, hold %.1f ps at %s and %s, %d pins over their slew limit, %d over their capacitance limit" \
+    $routed_swapped [llength $driver_swaps] [worst_setup] $setup_corner [worst_hold] $hold_corner $setup_corner \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts "eco: $routed_after"
+  lappend routed_lines $routed_before $routed_after
+  foreach line [loop_slack_lines [list -scenes $setup_corner]] {
+    lappend routed_lines "$line at $setup_corner, routed wires after the swaps"
+  }
 }
 
 # ROUTE
@@ -156,20 +199,27 @@ puts $summary "changed endpoints after repair, placement parasitics: setup $chan
 foreach line $loop_lines {
   puts $summary "$line at $setup_corner after repair, placement parasitics"
 }
+foreach line $routed_lines {
+  puts $summary $line
+}
 puts $summary "dead cells removed $removed"
 puts $summary "touched nets [llength $touched_nets]"
 if {$detailed_route} {
   puts $summary "route violations $violations, on touched nets $touched_violations"
 }
 if {$detailed_route} {
-  puts $summary "detailed route $route_time s in $attempts attempts, last iteration $::env(ROUTE_END_ITERATION)"
+  puts $summary "detailed route of scope $::env(ECO_ROUTE_SCOPE), $route_time s in $attempts attempts, last iteration $::env(ROUTE_END_ITERATION)"
 } else {
   puts $summary "detailed route skipped (ECO_DETAILED_ROUTE 0), touched nets not routed"
 }
 puts $summary "stage [expr {[clock seconds] - $started}] s"
 close $summary
 puts [exec cat $reports/eco.txt]
-estimate_parasitics -placement
+# Routed wires are timed on their extraction, read above; without a
+# detailed route the estimate from placement stands in.
+if {!$detailed_route} {
+  estimate_parasitics -placement
+}
 report_stage_timing $reports
 report_checks -path_delay max -to [changed_pins] -group_path_count 10 -endpoint_path_count 1 -scenes $setup_corner \
   -fields {slew capacitance fanout} -digits 1 > $reports/changed_setup_paths.txt

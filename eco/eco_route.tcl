@@ -1,10 +1,42 @@
 # DETAILED ROUTE OF THE ECO
 # A process of its own, started by eco/eco_run.sh after eco/eco_stage.tcl:
-# it reads the stage's globally routed database (objects/eco_grt.odb), takes
-# the wires off the nets that earlier attempts named in DRT-1231, routes,
-# and writes objects/eco_routed.odb. It exits with 3 after DRT-1231, having
-# added the named pins and their nets to objects/route_retries.txt, so that
-# the driver can start it again on the same database.
+# it reads the stage's globally routed database (objects/eco_grt.odb),
+# routes it in detail and writes objects/eco_routed.odb. ECO_ROUTE_SCOPE
+# chooses what is routed:
+#
+# - all (the default): every signal and clock net loses its wires and keeps
+#   its global route guide, and the router runs its own schedule on the
+#   whole block, as the base's detailed route does from its global route.
+# - touched: only the nets that the edits touched are routed, and the base's
+#   wires stay; the stepped route below.
+#
+# WHY THE WHOLE BLOCK
+# The touched-net route did not converge. In eco_pass12_8 (final_pass12_d20
+# at 13bce4c, 14 threads) the patch's 2,855 unrouted nets, routed among the
+# base's 83,307 wired ones, left 26,900 violations after iteration 0, and
+# the repair iterations removed about 5% each (7,018 after iteration 5,
+# 2 h 42 min of routing). Shorts and end-of-line keep-out areas made up most
+# of them, on every layer from M2 to M7. In its incremental mode the router's
+# first iterations route only the nets without wires, against the old wires
+# as they stand (its worker set-up in the OpenROAD sources, read); on an
+# unrouted block the same iterations rip up and route every net of a clip
+# together, and later repair needs far fewer iterations (route_pass12_d20:
+# 8,647 violations after iteration 2, 732 after iteration 3). Dense
+# placement does not explain the difference: in the 20 um
+# squares that hold most of the 1,015 added cells the cell area rises from
+# 52-60% to 57-66% of the square, against up to 61.7% in squares of the base
+# that routed clean (eco_grt.odb of eco_pass12_8, read by hand). The base
+# itself routes from its guides to no violation in 3 h 9 min at 14 threads
+# (route_pass12_d20), so the whole block is routed the same way here.
+#
+# A retry in a fresh process after DRT-1231 serves only the touched-net
+# route, where the named net can lose its wires. In the whole-block route
+# every net already starts without wires, so DRT-1231 stops the stage.
+#
+# RETRIES OF THE TOUCHED-NET ROUTE
+# It exits with 3 after DRT-1231, having added the named pins and their nets
+# to objects/route_retries.txt, so that the driver can start it again on the
+# same database.
 #
 # A retry inside one process is not used. The router keeps its own copy of
 # the design between calls, and a start after an aborted one carries the
@@ -15,7 +47,7 @@
 # clone's route, started again in its process after DRT-1231, left 3,250
 # violations after iteration 0 against 1,625 in its first start (rel1).
 #
-# STEPS
+# STEPS OF THE TOUCHED-NET ROUTE
 # On a database that already has wires, the router runs its first three
 # iterations (offsets 0, -2 and -5) in its incremental mode, which routes
 # only the nets without wires but builds a worker on every clip of the
@@ -139,9 +171,74 @@ set objects $build/objects
 source $objects/eco_state.tcl
 set retries $objects/route_retries.txt
 
+set scope $::env(ECO_ROUTE_SCOPE)
+if {$scope ni {all touched}} {
+  error "ECO_ROUTE_SCOPE is '$scope', not all or touched"
+}
+
 read_db $objects/eco_grt.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The violations in the router's report.
+proc report_violations {path} {
+  if {![file exists $path]} {
+    error "the detailed route left no report $path"
+  }
+  set in [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  return $count
+}
+
+# WHOLE-BLOCK ROUTE
+# Every net with wires loses them and keeps its guide; a net with two pins
+# or more and no guide stops the stage, since it could not be routed again.
+# The router's report is also written after each iteration, so that a
+# stopped run still shows where its violations were.
+if {$scope eq "all"} {
+  set cleared 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        error "net [$net getName] has wires and pins but no global route guide"
+      }
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  puts "eco route: $cleared nets lose their wires and are routed on their guides, $kept nets of one pin keep theirs"
+  set arguments [list -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1]
+  if {$::env(ROUTE_END_ITERATION) >= 0} {
+    lappend arguments -droute_end_iter $::env(ROUTE_END_ITERATION)
+  }
+  set route_start [clock seconds]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} result options]
+  set log [utl::teeStringEnd]
+  set out [open $objects/route_times.txt a]
+  puts $out [expr {[clock seconds] - $route_start}]
+  close $out
+  if {$failed} {
+    set pins [lsort -unique [lmap {line pin} [regexp -all -inline \
+      {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]]
+    if {[llength $pins] > 0} {
+      error "DRT-1231 in the whole-block route, where every net already starts without wires: [join $pins {, }]"
+    }
+    return -options $options $result
+  }
+  puts "eco route: [report_violations $reports/drc.rpt] violations left after [expr {[clock seconds] - $route_start}] s"
+  write_db $objects/eco_routed.odb
+  exit 0
+}
+
+# TOUCHED-NET ROUTE
 
 # Nets named by DRT-1231 in an earlier attempt lose their wires and are
 # routed on their guides.

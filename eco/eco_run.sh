@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # ECO STAGE DRIVER, called by eco/eco_stage.mk with the stage's settings in
 # the environment. eco/eco_stage.tcl edits, repairs, places and routes the
-# patch globally; eco/eco_route.tcl routes it in detail, in a fresh process
-# for each attempt, and is started again on the same database while it
-# stops with DRT-1231 (exit 3), at most four attempts in all;
-# eco/eco_finish.tcl fills, checks and writes the outputs.
+# patch globally; eco/eco_route.tcl routes in detail (ECO_ROUTE_SCOPE: the
+# whole block again, or the touched nets only), in a fresh process for each
+# attempt, and the touched-net route is started again on the same database
+# while it stops with DRT-1231 (exit 3), at most four attempts in all;
+# eco/eco_finish.tcl times the routed wires with Vt swaps on short paths,
+# fills, checks and writes the outputs.
 set -euo pipefail
 log=$ECO_BUILD/logs/6_eco.log
 mkdir -p "$(dirname "$log")" "$ECO_BUILD/objects"

@@ -10,6 +10,9 @@ ECO_CELL_LIMIT ?= 400
 ECO_STAGE_THREADS ?= $(ROUTE_THREADS)
 # Development runs may stop at the global route with 0.
 ECO_DETAILED_ROUTE ?= 1
+# all: the whole block is routed again on its guides; touched: only the
+# nets that the edits touched (eco/eco_route.tcl says why all is the default).
+ECO_ROUTE_SCOPE ?= all
 
 .PHONY: eco eco-synth
 
@@ -17,10 +20,11 @@ eco: $(ECO_STAGE_BUILD)/kigoma_eco.gds
 eco-synth: $(ECO_BUILD)/1_synth.v
 
 eco_SETTINGS = NUM_THREADS=$(ECO_STAGE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
-  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE)
+  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE)
 eco_INPUTS = $(ECO_BASE) $(ECO_BUILD)/1_synth.v eco/eco_run.sh eco/eco_stage.tcl eco/eco_common.tcl eco/eco_route.tcl \
   eco/eco_finish.tcl eco/eco_patch.py eco/eco_netlist.py scripts/loop_paths.tcl eco/eco_check.py flow/settings.tcl \
-  flow/report.tcl flow/route_retry.tcl flow/grt_layers.tcl $(TREE_SDC_FILES)
+  flow/report.tcl flow/route_retry.tcl flow/grt_layers.tcl flow/extract.tcl flow/slvt_swaps.tcl flow/routed_swaps.tcl \
+  $(TREE_SDC_FILES)
 eco_gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)
 eco_gds_INPUTS = $(ECO_STAGE_BUILD)/6_final.def eco/eco_stage.mk
 
@@ -38,7 +42,7 @@ $(ECO_STAGE_BUILD)/6_final.def $(ECO_STAGE_BUILD)/6_final.v: $(ECO_STAGE_BUILD)/
 $(ECO_STAGE_BUILD)/6_final.odb: $(ECO_STAGE_STAMPS)/eco.hash
 	export SDC_FILES="$(TREE_SDC_FILES)" ECO_BUILD=$(ECO_STAGE_BUILD) \
 	  ECO_BASE=$(ECO_BASE) ECO_PATCHED=$(ECO_BUILD)/1_synth.v ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) \
-	  ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) NUM_THREADS=$(ECO_STAGE_THREADS) OPENROAD_EXE=$(OPENROAD) YOSYS=$(YOSYS); \
+	  ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) NUM_THREADS=$(ECO_STAGE_THREADS) OPENROAD_EXE=$(OPENROAD) YOSYS=$(YOSYS); \
 	  bash eco/eco_run.sh
 
 # GDS

@@ -3,7 +3,8 @@
 # (doc/scheduler_loop.rst), with the parasitics and corners the caller has
 # loaded. Returns one line a channel; fails if a channel has no such flop
 # or no timed path into them. Sourced by scripts/loop_slack.tcl and by the
-# ECO stage (eco/eco_stage.tcl).
+# ECO stage (eco/eco_stage.tcl at placement, eco/eco_finish.tcl on the
+# routed wires).
 proc loop_slack_lines {scene_args} {
   set flops {}
   foreach cell [get_cells -hierarchical *u_bank_state.bank_ready*] {
