@@ -50,9 +50,66 @@ proc changed_pins {} {
 # pins, so no wire moves, no cell is added or moved, and the extraction stays
 # valid. A driver swap that takes hold under 2 ps is taken back. The clock
 # tree is frozen, so its cells and the registers keep their masters, and the
-# base's clock-side steps are not run. What is left is reported in the
-# summary and judged by the sign-off run.
+# base's clock-side steps are not run. Hold paths under 2 ps at either corner
+# have their SLVT data cells swapped back to LVT instead, round by round,
+# while setup stays at or over 0 ps and hold improves; a path with no such
+# cell (a scan path from one register to the next) is left as it is. What is
+# left is reported in the summary and judged by the sign-off run.
 set routed_lines {}
+
+# The hold endpoints under floor_ps at either corner and the SLVT data cells
+# on their paths. Each corner's paths are read before the next search, which
+# frees them: kept across it, they crashed the session (signal 11 in
+# sta::Path::vertex, on a development copy of the finish).
+proc eco_hold_cells {floor_ps} {
+  set count 0
+  set cells {}
+  foreach corner [list $::setup_corner $::hold_corner] {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $floor_ps] {
+      incr count
+      foreach inst [data_cells $end] {
+        if {[lvt_twin [$inst getMaster]] ne "NULL" && ![$inst isDoNotTouch]} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+  }
+  return [list $count [dict values $cells]]
+}
+
+proc eco_slow_hold_paths {label floor_ps} {
+  set kept {}
+  for {set round 1} {$round <= 10} {incr round} {
+    lassign [eco_hold_cells $floor_ps] ends cells
+    if {$ends == 0} {
+      break
+    }
+    set setup_before [worst_setup]
+    set hold_before [worst_hold]
+    if {[llength $cells] == 0} {
+      puts "$label round $round: $ends hold endpoints under $floor_ps ps, no SLVT data cell on their paths"
+      break
+    }
+    foreach inst $cells {
+      $inst swapMaster [lvt_twin [$inst getMaster]]
+    }
+    set setup_after [worst_setup]
+    set hold_after [worst_hold]
+    if {$hold_after <= $hold_before || $setup_after < min($setup_before, 0)} {
+      foreach inst $cells {
+        $inst swapMaster [slvt_twin [$inst getMaster]]
+      }
+      puts [format "%s round %d: %d cells swapped to LVT and taken back (setup %.1f to %.1f ps, hold %.1f to %.1f ps)" \
+        $label $round [llength $cells] $setup_before $setup_after $hold_before $hold_after]
+      break
+    }
+    lappend kept {*}$cells
+    puts [format "%s round %d: %d hold endpoints under %.1f ps, %d cells swapped to LVT, setup %.1f ps, hold %.1f ps" \
+      $label $round $ends $floor_ps [llength $cells] $setup_after $hold_after]
+  }
+  return $kept
+}
 if {$detailed_route} {
   source flow/slvt_swaps.tcl
   source flow/routed_swaps.tcl
@@ -71,8 +128,9 @@ if {$detailed_route} {
   puts "eco: $routed_before"
   lassign [swap_failing_paths "routed swaps" 3] routed_swapped
   set driver_swaps [swap_slow_edge_drivers "slow edges" 2]
-  set routed_after [format "routed wires after %d data and %d driver swaps to SLVT: setup %.1f ps at %s, hold %.1f ps at %s and %s, %d pins over their slew limit, %d over their capacitance limit" \
-    $routed_swapped [llength $driver_swaps] [worst_setup] $setup_corner [worst_hold] $hold_corner $setup_corner \
+  set hold_swaps [eco_slow_hold_paths "hold paths" 2]
+  set routed_after [format "routed wires after %d data and %d driver swaps to SLVT and %d hold swaps to LVT: setup %.1f ps at %s, hold %.1f ps at %s and %s, %d pins over their slew limit, %d over their capacitance limit" \
+    $routed_swapped [llength $driver_swaps] [llength $hold_swaps] [worst_setup] $setup_corner [worst_hold] $hold_corner $setup_corner \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts "eco: $routed_after"
   lappend routed_lines $routed_before $routed_after
