@@ -481,16 +481,66 @@ the block's 77 squares of 20 x 20 um:
 
 The 2,855 touched nets have a median half-perimeter of 21.8 um, and 10%
 of them are over 43.1 um. The violations after iteration 5 were not mapped,
-because the router writes its report only at the end. So the reading that
-they gather where the patch does is not yet measured. A placement of the
-new cells that spreads them, and a map of the violations, are the next
-steps.
+because the router writes its report only at the end.
 
 A repair step started afresh finds nothing to repair, because the router
 knows violations only from its own iterations in the same process. On the
 small example design, a repair step on a database with 63 violations
 reported 0. A route continued from a written database must therefore
 begin with an incremental step, and that step visits the whole block.
+
+Routing the whole block again
+-----------------------------
+
+Since 31fb8fc the stage routes the whole block again by default
+(``ECO_ROUTE_SCOPE = all``; ``touched`` keeps the route above). Every net
+loses its wires and keeps its guide: the untouched nets keep the guides of
+the base's global route, and the touched nets have the ECO's own. The
+router then runs its own schedule, as the base's detailed route does from
+its global route. The reasons, each read from a run or a file:
+
+- The cell density does not explain eco_pass12_8. Measured on its globally
+  routed database by a script run by hand, the 20 um squares that hold most
+  added cells go from 52-60% to 57-66% of their area in cells. The densest
+  squares of the base, which route clean, hold 60-62%. Spreading the new
+  cells would change a few points in six squares.
+- The incremental mode treats the two kinds of nets differently. Its first
+  iterations route only the nets without wires, against the base's wires
+  as they stand. This was read in the router's worker set-up in the
+  OpenROAD sources. On an unrouted block the same iterations rip up and
+  route every net of a clip together. In eco_pass12_8, 26,900 violations
+  after iteration 0 came from 2,855 routed nets, about 9 a net, on every
+  layer from M2 to M7. The later repair iterations removed about 5% each.
+- The same block routes clean from its guides. route_pass12_d20 went from
+  43,338 violations after iteration 0 and 8,647 after iteration 2 to 732
+  after iteration 3 and none at the end, in 3 h 9 min at 14 threads. The
+  release clone repeated its counts through iteration 7.
+
+With every net unrouted at the start, a retry after DRT-1231 has no wire
+left to take off, so DRT-1231 stops the stage in this scope. The base's
+routes from its global route have not met it (route_pass12_d20 to its end,
+and the release clone's first route through iteration 7). The whole-block route costs about
+as long as the base's, so the stage takes over three hours.
+
+The block's wires then all differ from the base's, so the stage times
+them. The finish extracts the routed database in a session of its own and
+reads the result into both corners. Three kinds of swap follow, each to a
+twin with the same footprint and pins, so no wire moves and no cell is
+added or moved:
+
+- data cells on setup paths under 3 ps at SS take their SLVT twins, as in
+  the base's routed repair;
+- drivers of pins over their slew or capacitance limit do the same;
+- SLVT data cells on hold paths under 2 ps at either corner go back to
+  LVT, while setup stays at or over 0 ps.
+
+The clock tree is frozen, so the base's clock-side swaps do not run. The
+summary (``reports/eco.txt``) gives setup, hold and the scheduler loop on
+the routed wires. On a development copy of the finish (the globally routed
+database of eco_pass12_8, read as if it were routed), the hold step found
+12 endpoints under 2 ps with no SLVT cell on their paths. Its first form
+crashed there: it kept one corner's paths across the other corner's search,
+which frees them.
 
 Not yet checked are timing with routed wires, the end of the ECO's detailed
 route, and the protocol model of the scheduler pipeline, which has no

@@ -39,34 +39,42 @@ The ECO's detailed route has never reached its end:
 
 - eco_pass12_6 stopped with DRT-1231 in the router's incremental iteration
   2, on a pin of a wired base register.
-- The stage now runs in three processes (13bce4c, doc/eco.rst). Its
-  detailed route leaves out that iteration and steps through the router's
-  own schedule. After DRT-1231 it starts again in a fresh process.
-- The first run of that route, eco_pass12_8, left 26,900, 11,168, 7,825,
-  7,371 and 7,018 violations after iterations 0, 1, 3, 4 and 5, at 23 to
-  41 min each. It had no DRT-1231. It was stopped by hand, because its
-  repair iterations remove only about 5% each (`runs/pass12.rst`).
-- The patch's 1,015 added cells fill only 16 of the block's 77 squares of
-  20 um, up to 221 cells in one (doc/eco.rst). Spreading them is the next
-  step.
+- The stage then ran in three processes (13bce4c, doc/eco.rst), with a
+  stepped route of the touched nets. Its first run, eco_pass12_8, left
+  26,900, 11,168, 7,825, 7,371 and 7,018 violations after iterations 0, 1,
+  3, 4 and 5, at 23 to 41 min each. It had no DRT-1231. It was stopped by
+  hand, because its repair iterations remove only about 5% each
+  (`runs/pass12.rst`).
+- The patch's cells raise the densest squares' cell area by a few points
+  only (to 57-66%, against up to 62% in the base's clean squares), so
+  spreading them is not the cure. The router's incremental mode routes the
+  new nets against the base's wires as they stand.
+- Since 31fb8fc the stage routes the whole block again on its guides,
+  which is how the base routes clean. It then times the routed wires and
+  swaps Vt on short setup and hold paths without moving a wire (d739c9d;
+  doc/eco.rst, Routing the whole block again). That route has not yet run
+  to its end on any database.
 
 kigoma_eco has had no sign-off run. `make signoff-eco`, `make eco-views`
 and `make eco-view-reports` have not yet run on an ECO database.
 
 **No release has been made.** `make signoff` runs both levels. The release
 clone (rel1, clean clone of 75dba63) built the base by make through the
-global route. Its detailed route repeated route_pass12_d20's violation
-counts through iteration 7 and then died with the session. When that route
-continued from its checkpoint, the router's incremental iteration 2
-stopped with DRT-1231. The in-process retry then left twice the first
-start's violations, and the run was stopped (`runs/pass12.rst`, section
-Release run).
+global route. Its first detailed route repeated route_pass12_d20's
+violation counts through iteration 7 and then died with the session. When
+that route continued from its checkpoint, the router's incremental
+iteration 2 stopped with DRT-1231. The in-process retry then left twice the
+first start's violations, and the run was stopped (`runs/pass12.rst`,
+section Release run).
 
-The next release run deletes the clone's route checkpoints, so that the
-route starts from the global route as route_pass12_d20 did. The whole run
-is longer than one session: about 4 h 20 min for the base through
-signoff-base, then the ECO. The base's detailed route (38 GB) and the
-ECO's (about 40 GB) cannot run side by side on this machine.
+The clone's route checkpoints were then deleted, so that its route starts
+from the global route as route_pass12_d20 did. The clone, pulled to main,
+builds the base to its views, then the ECO stage and `make signoff-eco` on
+its own final database, then `make signoff-base`. That is `make signoff`
+in the other order. The whole run is longer than one session: about 3 h 40
+min for the base to its views, over 3 h for the ECO stage, and about 45 min
+for each sign-off run. The base's detailed route (38 GB) and the ECO's
+(about 40 GB) cannot run side by side on this machine.
 
 ## Targets and results
 
