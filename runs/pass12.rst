@@ -380,12 +380,41 @@ retry in the same process. They are inputs of the base's stamps and were
 left unchanged, so the clone's stages up to the global route stay valid.
 The ECO stage now retries in a fresh process (13bce4c, doc/eco.rst).
 
-Plan for the release run: in the clone, delete the route's checkpoints, so
-that the route starts from the global route as route_pass12_d20 did. That
-route converged in 3 h 9 min at 14 threads, and its iterations 0 to 7
-repeat exactly in the clone. Then run ``make signoff`` at a commit with no
-change to a base input. The base takes about 4 h 20 min from the global
-route to the end of signoff-base. The ECO stage and signoff-eco take about
-3 h more, so the run spans two sessions. A second ``make signoff`` in the
-next session finds the base up to date, runs signoff-base again and then
-the ECO.
+The release run from the global route again
+--------------------------------------------
+
+The clone's route checkpoints were deleted, and the clone was pulled to
+4fd5de8, then to 31fb8fc, where the ECO stage routes the whole block again
+(doc/eco.rst). No base input changed, so every stamp up to the global route
+stayed valid. A first chain (``make signoff-base``) was stopped by hand in
+route iteration 0 after 5 minutes, so that the chain could be rebuilt with
+the ECO stage ahead of the sign-off runs. The second chain ran ``make gds
+base-views NUM_THREADS=8 ROUTE_THREADS=14`` from 10:41 UTC
+(route_rel1_d20b). The clone was pulled to d739c9d during the route; that
+commit changed only ECO inputs.
+
+The route repeats route_pass12_d20 iteration for iteration: 43,338, 10,279,
+8,647, 732, 246, 155, 95 and 26 violations after iterations 0 to 7, and
+none at its end. It took 13,849 s (3 h 51 min) against 3 h 9 min, in the
+same number of iterations; iterations 0 and 1 took 34 and 54 minutes
+against 31 and 37 (peak 38.1 GB). A CI run shared the machine for 10
+minutes of iteration 0; what slowed iteration 1 was not found. The routed
+repair then read the same figures as route_pass12_d20's: -11.3 ps setup
+before the swaps, and +4.4 ps setup at SS and +4.0 ps hold after them,
+with 0 pins over their slew or capacitance limit.
+
+The ECO stage (over three hours) and its sign-off cannot end within this
+session, so the chain's shell was stopped by hand during the route, which
+went on, and a third chain ran ``make signoff-base NUM_THREADS=8
+ROUTE_THREADS=14 SIGNOFF_JOBS=11`` after the views, at d739c9d, from 14:43
+to 15:18 UTC (peak 13.1 GB). The whole run gives SIGNOFF PASS with 27
+checks, as final_pass12_d20's did, with the same slack items (setup
++4.4 ps at SS in ``func``, hold +4.0 ps at FF) and the same figures, so
+runs/signoff.csv did not change (excerpt: runs/signoff_rel1_base.txt,
+written by scripts/signoff_excerpt.py). Every own check passes on the
+clone's final database: 16 of 16 scan chains shifted, 0 of 668 output bits
+unknown after reset, SLVT share 9.7% of 85,508 cells, clock skew 79.0 ps and
+insertion 341.4 ps at SS, and every check's self-test.
+
+The ECO stage and signoff-eco run in the clone in the next session, and
+then ``make signoff`` at the release commit.

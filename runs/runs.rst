@@ -47,6 +47,16 @@ standard-cell area without macros.
      - not reached
      - not routed
      -
+   * - route_rel1_d20b
+     - 75dba63 to the global route, 31fb8fc from the route (d739c9d from its middle, ECO inputs only)
+     - 20
+     - release clone, route checkpoints deleted, make gds base-views (ROUTE_THREADS 14): detailed route from the global route, the counts of route_pass12_d20 (43,338, 10,279, 8,647, 732, 246, 155, 95, 26 after iterations 0 to 7, none at the end) in 3 h 51 min, peak 38.1 GB; routed repair as route_pass12_d20 (-11.3 ps before the swaps, +4.4 ps setup and +4.0 ps hold after); final, gds, views; make signoff-base at d739c9d: SIGNOFF PASS, 27 checks, every own check passes, skew 79.0 ps at SS (runs/signoff_rel1_base.txt; runs/pass12.rst, The release run from the global route again)
+     - +4.4 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - global route 0
+     - 0
+     -
    * - route_rel1_d20
      - 75dba63
      - 20

@@ -67,13 +67,18 @@ iteration 2 stopped with DRT-1231. The in-process retry then left twice the
 first start's violations, and the run was stopped (`runs/pass12.rst`,
 section Release run).
 
-The clone's route checkpoints were then deleted, so that its route starts
-from the global route as route_pass12_d20 did. The clone, pulled to main,
-builds the base to its views, then the ECO stage and `make signoff-eco` on
-its own final database, then `make signoff-base`. That is `make signoff`
-in the other order. The whole run is longer than one session: about 3 h 40
-min for the base to its views, over 3 h for the ECO stage, and about 45 min
-for each sign-off run. The base's detailed route (38 GB) and the ECO's
+The clone's route checkpoints were then deleted, so that its route started
+from the global route as route_pass12_d20's did. Pulled to main, the clone
+built the base to its views by make (route_rel1_d20b, 31fb8fc). The route
+repeated route_pass12_d20's violation counts to none at its end, in 3 h 51
+min, and the routed repair gave the same +4.4 ps setup and +4.0 ps hold.
+`make signoff-base` then gave SIGNOFF PASS there at d739c9d: 27 checks,
+setup +4.4 ps at SS and hold +4.0 ps at FF, and every own check passes,
+with clock skew 79.0 ps and insertion 341.4 ps at SS and an SLVT share of
+9.7% (`runs/signoff_rel1_base.txt`). The ECO stage runs over three hours
+and cannot end in the same session, so the ECO stage, signoff-eco and then `make signoff` at
+the release commit come next (`runs/pass12.rst`, The release run from the
+global route again). The base's detailed route (38 GB) and the ECO's
 (about 40 GB) cannot run side by side on this machine.
 
 ## Targets and results
