@@ -542,6 +542,20 @@ database of eco_pass12_8, read as if it were routed), the hold step found
 crashed there: it kept one corner's paths across the other corner's search,
 which frees them.
 
+The whole-block route has run only to the end of its iteration 0, by hand
+on final_pass12_d20 (eco_pass12_9, 1541645's ECO scripts, 14 threads,
+``ROUTE_END_ITERATION = 0``, 29 min). It took the wires off 83,307 nets and
+met no DRT-1231. The router counted 56,147 violations after iteration 0,
+against 43,338 for the base's route at the same point, and the report at
+its end lists 43,601. Mapped by a script run by hand onto the squares of
+20 um, that report puts 1,169 to 2,397 violations in each of the six
+squares that hold most added cells, against 1,017 to 1,317 in the five
+worst of the other squares; those six hold 11,645 of the 43,601. The base's report after
+its iteration 1 (10,279 in all) holds 34 to 272 in each of them. The
+router's iterations 1 and 2 rip up and route every net of a clip with
+violations again; whether they clear the patch's squares as they cleared
+the base's is not yet known.
+
 Not yet checked are timing with routed wires, the end of the ECO's detailed
 route, and the protocol model of the scheduler pipeline, which has no
 postponement. The scan stitching of the new flops was checked on the

@@ -47,6 +47,16 @@ standard-cell area without macros.
      - not reached
      - not routed
      -
+   * - eco_pass12_9
+     - 1541645's ECO scripts (stage by make at 0f99160, route by hand)
+     - 20
+     - ECO stage on final_pass12_d20 to the global route (make eco, ECO_DETAILED_ROUTE 0: same edits, 1,015 cells added, none moved), then eco/eco_route.tcl by hand in the whole-block scope to the end of iteration 0 (14 threads, 29 min, peak 32.7 GB): 83,307 nets lost their wires, no DRT-1231, 56,147 violations counted after iteration 0 against 43,338 for the base, 43,601 in the end report, 11,645 of them in the six squares of 20 um that hold most added cells (doc/eco.rst, Routing the whole block again)
+     - +11.8 (changed endpoints, placement)
+     -
+     - +34.0
+     - 0
+     - 56,147 after iteration 0 (ended there)
+     -
    * - route_rel1_d20b
      - 75dba63 to the global route, 31fb8fc from the route (d739c9d from its middle, ECO inputs only)
      - 20

@@ -52,8 +52,11 @@ The ECO's detailed route has never reached its end:
 - Since 31fb8fc the stage routes the whole block again on its guides,
   which is how the base routes clean. It then times the routed wires and
   swaps Vt on short setup and hold paths without moving a wire (d739c9d;
-  doc/eco.rst, Routing the whole block again). That route has not yet run
-  to its end on any database.
+  doc/eco.rst, Routing the whole block again). That route has run only
+  to the end of its iteration 0, by hand on final_pass12_d20
+  (eco_pass12_9): 56,147 violations against the base's 43,338 at the same
+  point, over a quarter of the end report's 43,601 in the six 20 um squares
+  that hold most added cells.
 
 kigoma_eco has had no sign-off run. `make signoff-eco`, `make eco-views`
 and `make eco-view-reports` have not yet run on an ECO database.
