@@ -416,5 +416,9 @@ clone's final database: 16 of 16 scan chains shifted, 0 of 668 output bits
 unknown after reset, SLVT share 9.7% of 85,508 cells, clock skew 79.0 ps and
 insertion 341.4 ps at SS, and every check's self-test.
 
-The ECO stage and signoff-eco run in the clone in the next session, and
-then ``make signoff`` at the release commit.
+``make signoff-eco NUM_THREADS=8 ROUTE_THREADS=14 SIGNOFF_JOBS=11`` was
+started in the clone at 393855b at 15:50 UTC, with the ECO's synthesis
+first. Its whole-block route alone takes about as long as the base's, so it
+cannot end within the session; if it dies with the session, the next
+session starts it again, and then runs ``make signoff`` at the release
+commit.
