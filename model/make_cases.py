@@ -640,8 +640,10 @@ def refresh_rotation(script, rows, interval=10, rounds=23):
     # refreshes. With t_rfc + t_miss one cycle longer than 16 intervals, a bank is busy or held
     # from refresh to refresh, so each read issues t_rfc after its refresh and the next read of
     # the bank waits for the following one. A row-hit flag that a refresh leaves set lets that
-    # next read issue t_miss - t_hit cycles early.
-    t_rfc = 14 * interval + interval // 2
+    # next read issue t_miss - t_hit cycles early. t_miss is two cycles below the interval and
+    # 16 x (interval - 1) is below t_rfc, so the interval is the least that REFRESH_INTERVAL
+    # allows. A t_miss of the whole interval leaves some entry and bank pairs unmet.
+    t_rfc = 15 * interval + 3
     script.config_write(km.TIMING_HIT, 1)
     script.config_write(km.TIMING_MISS, 16 * interval + 1 - t_rfc)
     script.config_write(km.TIMING_RFC, t_rfc)
