@@ -284,7 +284,10 @@ order, which is the port's command order.
   Ingress takes up to eight flits per cycle, one per port, and the crossbar
   writes up to two commands per channel per cycle.
 - Slots. Each port has 32 slots, taken in order at grant and freed in order
-  when the response leaves. A port with all 32 slots taken stops decoding.
+  when the response leaves. A port decodes into its request register
+  whenever that register is free, and a decoded command waits there for a
+  slot. With all 32 slots taken, a port holds one more decoded command, whose
+  ingress credit has been returned, and then stops decoding.
 - Queues. Each channel's queue holds 256 commands. The crossbar grants a
   channel no more commands than its queue has room for.
 

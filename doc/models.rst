@@ -346,8 +346,9 @@ The models forced these decisions, which the specification can take.
 
 - An ingress credit returns when its flit leaves the raw buffer at decode.
   The decoded-command register is outside the credited buffer.
-- A port decodes only while it has a free slot, counting the command already
-  in its decoded-command register, so every grant finds a slot.
+- Every grant finds a free slot. The block withdraws the request of a port
+  whose ring is full, and the messages model decodes only while the port has
+  a free slot, counting the command already in its decoded-command register.
 - A configuration flit on ports 1 to 7 is dropped at decode, in its turn, so
   it waits behind a decode hold. Its credit returns then.
 - A command decoded in the same cycle as a configuration packet counts as
