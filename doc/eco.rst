@@ -102,11 +102,12 @@ Special cases
   answered, so the window is empty at the change. Lowering the threshold
   below the owed count holds the due banks in turn, and the owed refreshes
   issue as their banks become free.
-- At threshold 7 the due bank is held when 7 refreshes are owed. An expiry
-  that comes before the held refresh issues finds 7 owed and is lost, as in
-  the base. The held bank is free once the busy time of its last command
-  has ended, so a loss needs ``t_refi`` below the longer of ``t_hit`` and
-  ``t_miss``. Thresholds up to 6 lose an expiry only where the base does.
+- At threshold 7 the due bank is held when 7 refreshes are owed. The held
+  bank takes no new command and is free once the busy time of its last one
+  has ended, at most the longer of ``t_hit`` and ``t_miss`` after the hold
+  begins. ``REFRESH_INTERVAL`` is at least that long (interface
+  specification, section Registers), so the held refresh issues no later
+  than the next expiry. No expiry is lost at any threshold.
 - With ``REFRESH_INTERVAL`` at 0 the count no longer rises. An owed refresh
   below the threshold then waits until its bank has no window entry.
 - Reset clears the threshold with the other registers.

@@ -185,9 +185,11 @@ bits not listed read as zero.
      - configuration flits seen on ports 1 to 7; stops at 65535
 
 Writes to other addresses and to read-only registers are ignored, and reads
-of other addresses return zero. A busy time of zero acts as one. ``REFRESH_INTERVAL`` must be 0 or large
-enough that 16 x ``t_refi`` exceeds ``t_rfc``. A shorter interval makes each
-bank due again before its refresh ends, and commands to it can wait forever.
+of other addresses return zero. A busy time of zero acts as one.
+``REFRESH_INTERVAL`` must be 0, or at least 2, at least ``t_hit`` and
+``t_miss``, and large enough that 16 x ``t_refi`` exceeds ``t_rfc``. The rule
+applies to the registers in force at every moment. Outside it, commands can
+wait forever and banks can miss refreshes.
 
 The busy times are command-to-command times at this block's pins. ``t_miss``
 must cover the write recovery and precharge of the bank's previous access,

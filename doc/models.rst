@@ -327,14 +327,19 @@ running them gave these findings.
   ``t_rfc``, because the bank is due again by the time its refresh busy time
   ends. In the model (two banks, ``t_rfc`` 5) the oldest command never issued
   at an interval of 2, and waited at most 30 cycles at 3. With ``t_rfc`` 6 an
-  interval of 3 also starved it. The proposal is that the specification requires
-  ``REFRESH_INTERVAL`` to be 0 or to give 16 times ``t_refi`` above
-  ``t_rfc``. The reset values give 3504 against 175.
-- With the interval at or above ``t_miss`` the model never owed two
-  refreshes. At an interval of 3 with ``t_miss`` 4 it owed two and never
-  three. At an interval of 1 it reached the limit of 7. The design takes it that an
-  expiry finding 7 owed is lost, and the rule above keeps the block away
-  from it.
+  interval of 3 also starved it. The specification therefore requires a
+  nonzero ``REFRESH_INTERVAL`` to give 16 times ``t_refi`` above ``t_rfc``.
+  The reset values give 3504 against 175.
+- An expiry that finds 7 refreshes owed is lost. The due bank takes no new
+  command, but it stays busy for up to ``t_miss`` after its last one, so
+  refreshes can come no faster than one per ``t_miss`` while expiries come
+  every ``t_refi``. With the interval at or above ``t_miss`` the model never
+  owed two refreshes. At an interval of 3 with ``t_miss`` 4 it owed two and
+  never three, and at an interval of 1 it reached the limit of 7. At 1 the
+  block also owes and issues a refresh in every cycle, so no command issues.
+  The specification therefore also requires a nonzero ``REFRESH_INTERVAL``
+  to be at least 2 and at least ``t_hit`` and ``t_miss``, which keeps the
+  block away from a lost expiry. The reset values give 219 against 45.
 - The refresh hold in ``bank_ready`` never changes the outcome in the base
   design. With the hold removed the model reaches the same number of states
   and no check fails. The due bank can only be ready when its busy count is
@@ -412,9 +417,12 @@ Refresh against another bank (test=bank, R4)
    n+1 and the read cycle n+2.
 
 Interval at the limit (test=bank)
-   With ``t_rfc`` 175 and ``REFRESH_INTERVAL`` 11, the smallest value the
-   rule above allows, ports send reads to one bank without pause. Every read
-   must issue, and every bank must get its refreshes. The model's trace at an
-   interval of 2 loads one read for bank 0 in cycle 1, with the timer
-   expiring in cycle 1 and every second cycle after, and the read never
+   With ``t_hit`` 1, ``t_miss`` 8, ``t_rfc`` 153 and ``REFRESH_INTERVAL``
+   10, the smallest interval the specification allows with these timings,
+   each channel keeps one read per bank waiting in its window through each of
+   that bank's refreshes, and every window entry meets a refresh of every
+   bank. Every read must issue, a read that waited through its bank's
+   refresh as a row miss, and every bank must get its refreshes. The model's
+   trace at an interval of 2 loads one read for bank 0 in cycle 1, with the
+   timer expiring in cycle 1 and every second cycle after, and the read never
    issues.
