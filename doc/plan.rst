@@ -244,33 +244,34 @@ Clock and scan
 Placement, routing and timing repair
 ------------------------------------
 
-- Global placement keeps the buffer trees that logic mapping sized, pads
-  every cell by one site on either side and places at a density of 0.68,
-  which spreads the padded cells evenly over the core. Every later
-  legalization keeps the padding (``runs/synthesis_gap.rst``).
+- Global placement keeps the buffer trees that logic mapping sized and
+  places at a density of 0.57, just above the cells' share of the core, which
+  spreads them over the whole core. Cells abut, with no placement padding.
 - After the clock tree, early groups of sinks are delayed towards the
   common arrival, but only as far as the paths that their registers launch
   can afford less 40 ps.
 - Global route on M2 to M7 (the clock on M4 to M7) with adjustments of
-  0.6 on M2, 0.45 on M3, 0.25 on M4 and 0.15 above, which keep the cells'
-  pin layer free for pin access; repair of slew (15% margin), load, setup
-  (capped) and hold on global-route parasitics, then detailed route. M8
-  and M9 carry the grid only. The detailed route's last iteration is a
-  setting of its own (``ROUTE_END_ITERATION``); at this size each of the
-  router's iterations took about an hour at 14 threads. The route writes a
-  checkpoint after every iteration and continues from the newest one when
-  it is started again with the same inputs. Repair at global route keeps
-  20 ps of setup and hold margin for the loss to the routed wires.
+  0.5 on M2, 0.35 on M3, 0.2 on M4 and 0.1 above, which keep the cells'
+  pin layer free for pin access; repair of slew and load (25% margin on
+  slew, 10% on capacitance), setup (capped) and hold on global-route
+  parasitics, then detailed route. M8 and M9 carry the grid only. The
+  detailed route's last iteration is a setting of its own
+  (``ROUTE_END_ITERATION``); at this size each of the router's iterations
+  took about an hour at 14 threads. The route writes a checkpoint after
+  every iteration and continues from the newest one when it is started
+  again with the same inputs. Repair at global route keeps 10 ps of setup
+  and hold margin for the loss to the routed wires. After it, the data
+  cells of every path under 65 ps of setup slack take their SLVT twins,
+  which moves no cell or wire.
 - A repair stage on the routed database (``flow/route_repair.tcl``) reads
   the routed wires extracted with the kit's rules, in a session of their
   own because extraction drops the router's patches from the database in
   memory. On each failing setup path it swaps the combinational cells to
   their SLVT twins, which share footprint and pins and need no new wire.
-  What still fails goes to the resizer under incremental global route
-  (slew and load, setup without its buffer-removal move, hold); only the
-  nets whose pins were added, resized or moved lose their wires and are
-  routed again, and the new wires are extracted for a second round of
-  swaps.
+  By default (``ROUTE_REPAIR_REROUTE=0``) the stage stops after the swaps,
+  and what still fails is reported, not repaired. Only with
+  ``ROUTE_REPAIR_REROUTE=1`` does the rest go to the resizer, and the nets
+  whose pins it adds, resizes or moves are routed again.
 - Fill (decap, then filler) comes after the repair, so that the repair finds
   room.
 

@@ -27,11 +27,11 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 set hold_margin_ps 10
 
 # CLOCK TREE
-# One LVT tree from the clock pin at the south middle. Clock wires are
-# estimated as M5 (set_kit_rc), where the tree is routed. The register-file
-# clock pins hang behind their ICGx4 gates, which are sinks of the register
-# tree like the registers' own gates, so the macros are not on a tree of
-# their own.
+# One tree of SLVT BUFx12 buffers from the clock pin at the south middle.
+# Clock wires are estimated as M5 (set_kit_rc), where the tree is routed. The
+# register-file clock pins hang behind their ICGx4 gates, which are sinks of
+# the register tree like the registers' own gates, so the macros are not on a
+# tree of their own.
 set start [clock seconds]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
