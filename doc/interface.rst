@@ -103,6 +103,7 @@ zero. ``chC_cmd`` and ``chC_cmd_refresh`` are zero whenever
 
 A response flit is the completion data of a read, zero for a write or a
 configuration write, and ``{32'b0, value}`` for a configuration read.
+``rspP_flit`` is zero whenever ``rspP_valid`` is low.
 
 Address map
 -----------
@@ -239,7 +240,10 @@ flit can be at the pins in cycle n+2, is in the pin register in cycle n+3 and
 in the buffer in cycle n+4. Six entries keep one flit per cycle flowing on
 every port. The completion loop is five cycles, counted the same way with one
 more register in the completion path, and eight entries carry more than one
-completion per cycle per channel.
+completion per cycle per channel. The response loop is three cycles plus the
+NoC's credit delay, so a ``rspP_credit`` pulse in cycle n can carry a response
+in cycle n+3. Four entries therefore keep one response per cycle flowing when
+the NoC returns each credit in the cycle after the response.
 
 Reset
 -----
@@ -262,9 +266,10 @@ the channel controller) together. The clock runs during reset.
   rising edge at which ``rst_n`` is high (edge 1 is the first), give or take
   one cycle. Those are the initial ingress credits. A sender that leaves reset
   as late as edge 8 still counts all six.
-- In reset the configuration registers take their reset values and every
-  queue, window, slot and buffer is emptied. Whatever was in flight is lost,
-  and the partners, reset with the block, forget it too.
+- In reset the configuration registers take their reset values, every
+  queue, window, slot and buffer is emptied, and every bank's row is closed.
+  Whatever was in flight is lost, and the partners, reset with the block,
+  forget it too.
 
 Only control state is reset. Data registers are not, and their contents are
 never seen at the pins while their valid bits are low.
@@ -280,16 +285,18 @@ more and in any order. The block returns the response of each slot in slot
 order, which is the port's command order.
 
 - Latency. With refresh off and every channel idle, a command flit at port P's
-  pins in cycle 0 is at its channel's pins in cycle 7. The specification's
-  bound is 10 cycles.
+  pins in cycle 0 is at its channel's pins in cycle 7, or 8 when the
+  channel's next command is written into the same queue word in the cycle in
+  which that word is read. The specification's bound is 10 cycles.
 - Throughput. Each channel issues at most one command or refresh per cycle.
   Ingress takes up to eight flits per cycle, one per port, and the crossbar
   writes up to two commands per channel per cycle.
 - Slots. Each port has 32 slots, taken in order at grant and freed in order
-  when the response leaves. A port decodes into its request register
-  whenever that register is free, and a decoded command waits there for a
-  slot. With all 32 slots taken, a port holds one more decoded command, whose
-  ingress credit has been returned, and then stops decoding.
+  when the response leaves. After reset each port's first slot is slot 0. A
+  port decodes into its request register whenever that register is free, and
+  a decoded command waits there for a slot. With all 32 slots taken, a port
+  holds one more decoded command, whose ingress credit has been returned, and
+  then stops decoding.
 - Queues. Each channel's queue holds 256 commands. The crossbar grants a
   channel no more commands than its queue has room for.
 
@@ -313,7 +320,9 @@ order, and issues at most one per cycle.
   it became due, and its refresh issues in the first cycle in which its busy
   time has ended. No command issues on the channel in that cycle. A write to
   ``REFRESH_INTERVAL`` takes effect at the next expiry of the timer, and a
-  value of 0 stops the timer without cancelling owed refreshes.
+  value of 0 stops the timer without cancelling owed refreshes. A nonzero
+  value written while the timer is stopped starts it when the packet takes
+  effect. Its first expiry comes ``t_refi`` cycles later.
 
 Sustained workload
 ------------------
@@ -323,12 +332,9 @@ configuration and refresh on.
 
 - Every port sends a flit whenever it has an ingress credit, 1000 commands
   each, reads and writes 2:1 (every third command is a write).
-- Port p keeps to banks 2p and 2p+1. Its k-th command goes to channel k mod
-  4 and to bank 2p + ((k / 4) mod 2), so it visits all four channels and both
-  its banks in turn.
-- Each port walks the 32 columns of a row before it moves to the next row,
-  and the ports start four columns apart, so that their row misses do not
-  fall in the same cycles.
+- Port p's k-th command goes to channel k mod 4 and to bank 2p + u, with
+  u = (k / 4) mod 2. With step s = k / 8 + 16u + 4p, it goes to column s mod
+  32 of row 64p + s / 32, so a port's two banks start 16 columns apart.
 - The controller returns completions 2 to 8 cycles after each command, out
   of order, and the NoC returns response credits 1 to 3 cycles after each
   response.
@@ -360,8 +366,10 @@ Requests that meet
    * - responses ready on both ports of one reorder memory
      - both leave; the order between the two ports is free
    * - a completion whose slot is not waiting for one
-     - dropped and counted in ``DROPPED_COMPLETIONS``; a second completion
-       for one slot is dropped the same way
+     - dropped and counted in ``DROPPED_COMPLETIONS``. A slot waits for one
+       completion from its grant, so a second completion for one slot is
+       dropped the same way. Of two for one slot in one cycle, which one is
+       kept is free.
    * - a configuration packet while commands are in flight on any port
      - see below
 
@@ -370,13 +378,15 @@ Configuration
 
 A configuration packet (opcode 2 or 3) on port 0 is decoded in its turn. From
 then on no port decodes a new flit, and flits keep arriving into the ingress
-buffers under their credits. The packet takes effect once every command
-decoded before it has been answered, and no port holds a decoded command. It
-then takes port 0's next slot, and its response leaves in port 0's order. A
-command decoded before the packet uses the old configuration, and one decoded
-after it the new one, so no command straddles a change. A configuration flit
-on ports 1 to 7 is dropped, its credit is returned, it gets no response, and
-it is counted in ``CONFIG_ERRORS``.
+buffers under their credits. The packet takes effect once every command or
+configuration packet decoded before it has been answered, and no port holds a
+decoded command. It then takes port 0's next slot, and its response leaves in
+port 0's order. A command decoded before the packet uses the old
+configuration, and one decoded after it the new one, so no command straddles
+a change. A configuration flit on ports 1 to 7 is dropped, its credit is
+returned, it gets no response, and it is counted in ``CONFIG_ERRORS``. Such a
+flit can be decoded in the cycle of a configuration read of
+``CONFIG_ERRORS``, and whether it is in the value read is free.
 
 Reference model
 ---------------
