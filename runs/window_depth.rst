@@ -50,8 +50,10 @@ the eight ingress ports (10,900, most in the address-map barrel shifters).
 The throughput requirement binds first. Depths 12 and 16 leave idle issue
 slots in the steady state, because refreshes and row misses park a bank's
 entries in the window and the remaining entries cannot always cover the next
-cycle. Depth 20 is the smallest that issues in every cycle on every channel,
-so ``WINDOW_DEPTH`` is 20. That puts the synthesized block at 74,717 cells,
+cycle. Depth 20 is the smallest that issues in every cycle on every channel
+in this run, which is one draw of the partner delays (seed 1), so
+``WINDOW_DEPTH`` is 20. Over 64 draws, 3 fall short at depth 20
+(``issue_rate_draws.rst``). Depth 20 puts the synthesized block at 74,717 cells,
 inside the specification's ceiling of 100,000.
 
 Per unit at depth 20 (logic cells counted with the nearest flop they feed, so
