@@ -6,6 +6,7 @@ module channel_controller
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              restart,        // back to the start state, counts kept
     input  logic [63:0]       seed,
     input  logic              cmd_valid,
     input  logic              cmd_refresh,
@@ -271,6 +272,37 @@ module channel_controller
 
     if (stall_clear) credit_stall <= 1'b0;
     random_state <= next_random(state);
+
+    // RESTART
+    if (restart) begin
+      random_state <= 64'd0;
+      cycle <= 0;
+      in_reset <= 1'b1;
+      open <= '0;
+      open_row <= '0;
+      free_at <= '0;
+      free_exact <= '1;
+      held <= '0;
+      refresh_known = 1'b0;
+      next_expiry = -1;
+      last_expiry = -1000;
+      last_change_end = -1000;
+      interval_changing_seen <= 1'b0;
+      owed.delete();
+      next_bank = 0;
+      last_refresh = -1000;
+      wait_tag.delete();
+      wait_data.delete();
+      wait_ready.delete();
+      cpl_valid <= 1'b0;
+      cpl_tag <= '0;
+      cpl_data <= '0;
+      cpl_injected <= 1'b0;
+      inject_done <= 1'b0;
+      busy <= 1'b0;
+      credit_stall <= 1'b0;
+      credits <= COMPLETION_CREDITS;
+    end
   end
 
 endmodule

@@ -12,6 +12,7 @@ module kigoma_tb;
   logic clk;
   real period_ns;
   int cycle;
+  logic restart;                         // cycle count and link partners back to their start
 
   initial begin
     clk = 1'b0;
@@ -23,7 +24,7 @@ module kigoma_tb;
   end
 
   initial cycle = 0;
-  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge clk) cycle <= restart ? 0 : cycle + 1;
 
   // PINS
   logic rst_n;
@@ -131,8 +132,10 @@ module kigoma_tb;
   // SCRIPT
   logic [RECORD_BITS-1:0] script[MAX_RECORDS];
   string test_name;
+  string run_name;
   logic trace;
   logic [63:0] seed;
+  logic [63:0] draw_seed;
   int port_records[PORTS][MAX_RECORDS];
   int port_record_count[PORTS];
   int release_position[PORTS];
@@ -197,6 +200,7 @@ module kigoma_tb;
     ) u_sender (
       .clk(clk),
       .rst_n(rst_n),
+      .restart(restart),
       .seed(seed ^ (64'h1000 + 64'(p))),
       .pause_permille(pause_permille[p]),
       .release_edge(release_edge[p]),
@@ -217,6 +221,7 @@ module kigoma_tb;
     ) u_receiver (
       .clk(clk),
       .rst_n(rst_n),
+      .restart(restart),
       .seed(seed ^ (64'h2000 + 64'(p))),
       .delay_min(receive_delay_min[p]),
       .delay_max(receive_delay_max[p]),
@@ -234,6 +239,7 @@ module kigoma_tb;
     ) u_controller (
       .clk(clk),
       .rst_n(rst_n),
+      .restart(restart),
       .seed(seed ^ (64'h3000 + 64'(c))),
       .cmd_valid(cmd_valid[c]),
       .cmd_refresh(cmd_refresh[c]),
@@ -327,6 +333,14 @@ module kigoma_tb;
   int commands_seen;
   int responses_seen;
   int ready_seen;
+
+  // draws of the partner delays
+  int draws;                             // 0 for a single run without the issue rate floor
+  int draws_done;
+  int draws_short;
+  real least_rate;
+  logic [63:0] least_seed;
+  int total_cycles;
 
   function automatic int register_mask(input int number);
     case (number)
@@ -703,9 +717,7 @@ module kigoma_tb;
 
   // MONITOR
   always @(posedge clk) begin
-    automatic int total = errors;
-    for (int port = 0; port < PORTS; port++) total += sender_errors[port] + receiver_errors[port];
-    for (int channel = 0; channel < CHANNELS; channel++) total += controller_errors[channel];
+    automatic int total = errors + partner_errors();
 
     // outputs stay low through reset, data is zero whenever its valid is low
     if (cycle >= quiet_from && cycle <= quiet_to) begin
@@ -793,7 +805,7 @@ module kigoma_tb;
     if (cycle == RUN_LIMIT) fail("watchdog: run limit reached");
     if (total != 0 && first_error_cycle < 0) first_error_cycle = cycle;
     if (first_error_cycle >= 0 && cycle > first_error_cycle + 20) begin
-      $display("BENCH FAIL %s: %0d errors", test_name, total);
+      $display("BENCH FAIL %s: %0d errors", run_name, total);
       checking = 1'b0;
       first_error_cycle = NEVER;
       $finish;
@@ -821,7 +833,7 @@ module kigoma_tb;
           $display("  port %0d: %0d of %0d sent, %0d outstanding, %0d credits", port, send_position[port],
                    release_position[port], outstanding[port].size(), sender_credits[port]);
         @(negedge clk);
-        $display("BENCH FAIL %s: stopped", test_name);
+        $display("BENCH FAIL %s: stopped", run_name);
         $finish;
         forever @(negedge clk);
       end
@@ -959,42 +971,74 @@ module kigoma_tb;
     end
   endtask
 
-  task automatic finish_run();
+  // In a run of draws every counted cycle must carry a command or a refresh on every channel.
+  task automatic finish_draw();
+    automatic real rate;
     check_quiet_credits();
-    $display("%0d cycles, %0d commands, %0d responses, %0d refreshes, %0d selection checks", cycle,
+    total_cycles += cycle;
+    if (draws == 0) return;
+    if (measure_cycles == 0) begin
+      if (measuring || measure_start >= 0) fail("issue rate window never opened");
+      return;
+    end
+    rate = real'(measure_commands) / real'(measure_cycles);
+    $display("seed %0d: %0d commands and refreshes in %0d cycles, issue rate %0.4f", draw_seed,
+             measure_commands, measure_cycles, rate);
+    if (measure_commands < CHANNELS * measure_cycles) begin
+      $display("BENCH FAIL seed %0d: issue rate %0.4f, below %0d.0", draw_seed, rate, CHANNELS);
+      draws_short++;
+    end
+    if (draws_done == 0 || rate < least_rate) begin
+      least_rate = rate;
+      least_seed = draw_seed;
+    end
+    draws_done++;
+  endtask
+
+  function automatic int partner_errors();
+    automatic int total = 0;
+    for (int port = 0; port < PORTS; port++) total += sender_errors[port] + receiver_errors[port];
+    for (int channel = 0; channel < CHANNELS; channel++) total += controller_errors[channel];
+    return total;
+  endfunction
+
+  task automatic finish_run();
+    $display("%0d cycles, %0d commands, %0d responses, %0d refreshes, %0d selection checks", total_cycles,
              commands_seen, responses_seen, refresh_count[0] + refresh_count[1] + refresh_count[2]
              + refresh_count[3], ready_seen);
     $display("refreshes timed against the interval: %0d %0d %0d %0d", refreshes_timed[0],
              refreshes_timed[1], refreshes_timed[2], refreshes_timed[3]);
-    if (measure_cycles > 0)
+    if (draws != 0) begin
+      if (draws_done > 0) begin
+        $display("least issue rate %0.4f (seed %0d) over %0d draws, %0d of them below %0d.0", least_rate,
+                 least_seed, draws_done, draws_short, CHANNELS);
+        $display("FIGURE issue_rate %0.4f", least_rate);
+      end
+    end else if (measure_cycles > 0) begin
       $display("FIGURE issue_rate %0.3f", real'(measure_commands) / real'(measure_cycles));
-    else if (measuring || measure_start >= 0)
+    end else if (measuring || measure_start >= 0) begin
       fail("issue rate window never opened");
+    end
     if (test_name == "idle") begin
       if (probe_count == 0) fail("no idle latency probe reached a channel");
       else $display("FIGURE idle_latency %0d", probe_latency_max);
     end
     repeat (4) @(negedge clk);
-    for (int port = 0; port < PORTS; port++) errors += sender_errors[port] + receiver_errors[port];
-    for (int channel = 0; channel < CHANNELS; channel++) errors += controller_errors[channel];
-    if (errors != 0) $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    errors += partner_errors();
+    if (errors != 0) $display("BENCH FAIL %s: %0d errors", run_name, errors);
+    else if (draws_short != 0)
+      $display("BENCH FAIL %s: %0d of %0d draws below %0d.0 commands per cycle", test_name, draws_short,
+               draws_done, CHANNELS);
     else $display("BENCH PASS");
     $finish;
     forever @(negedge clk);
   endtask
 
-  // SEQUENCER
-  initial begin
-    automatic int position = 0;
-    automatic int records = 0;
-    automatic record_t entry;
-    automatic logic [63:0] seed_value = 64'd1;
-
+  // Bench state and knobs as at time zero, for the first draw and after every restart.
+  task automatic clear_bench();
     rst_n = 1'b0;
     test_mode = 1'b0;
     checking = 1'b0;
-    trace = 1'b0;
-    errors = 0;
     first_error_cycle = -1;
     last_any_send = -NEVER;
     last_progress = 0;
@@ -1005,11 +1049,6 @@ module kigoma_tb;
     measuring = 1'b0;
     measure_cycles = 0;
     measure_commands = 0;
-    probe_count = 0;
-    probe_latency_max = 0;
-    commands_seen = 0;
-    responses_seen = 0;
-    ready_seen = 0;
     stall_clear = 1'b0;
     receive_withhold = '0;
     reorder = '0;
@@ -1020,7 +1059,6 @@ module kigoma_tb;
     for (int port = 0; port < PORTS; port++) begin
       release_position[port] = 0;
       send_position[port] = 0;
-      port_record_count[port] = 0;
       pause_permille[port] = 0;
       release_edge[port] = 1;
       receive_delay_min[port] = 0;
@@ -1029,34 +1067,26 @@ module kigoma_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       latency_min[channel] = 1;
       latency_max[channel] = 4;
-      refresh_count[channel] = 0;
       refresh_bank[channel] = -1;
     end
     clear_phase();
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 64'd1;
-    seed = mix64(seed_value);
-    for (int index = 0; index < MAX_RECORDS; index++) script[index] = '0;
-    $readmemh({"tests/cases/", test_name, ".hex"}, script);
-    for (int index = 0; index < MAX_RECORDS; index++) begin
-      entry = record_at(index);
-      if (int'(entry.op) == OP_SEND) begin
-        port_records[entry.target[2:0]][port_record_count[entry.target[2:0]]] = index;
-        port_record_count[entry.target[2:0]]++;
-      end
-      if (int'(entry.op) == OP_END) begin
-        records = index + 1;
-        break;
-      end
-    end
-    if (records == 0) begin
-      $display("BENCH FAIL no case file with an end record for test %s", test_name);
-      $finish;
-      forever @(negedge clk);
-    end
-    $display("test %s, %0d records, seed %0d", test_name, records, seed_value);
+  // The restart edge stands for time zero, so a draw repeats the run of its seed alone.
+  task automatic restart_bench();
+    @(negedge clk);
+    rst_n = 1'b0;
+    checking = 1'b0;
+    quiet_from = NEVER;
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    clear_bench();
+  endtask
+
+  task automatic run_script();
+    automatic int position = 0;
+    automatic record_t entry;
 
     // first reset, outputs judged from its 256th cycle on
     repeat (300) @(negedge clk);
@@ -1099,7 +1129,7 @@ module kigoma_tb;
         OP_CHECK: run_check(entry);
         OP_END: begin
           wait_until_quiet(20000);
-          finish_run();
+          return;
         end
         default: begin
           fail($sformatf("record %0d has no known operation", position - 1));
@@ -1107,6 +1137,72 @@ module kigoma_tb;
         end
       endcase
     end
+  endtask
+
+  // SEQUENCER
+  initial begin
+    automatic int records = 0;
+    automatic record_t entry;
+    automatic logic [63:0] seed_value = 64'd1;
+
+    restart = 1'b0;
+    trace = 1'b0;
+    errors = 0;
+    probe_count = 0;
+    probe_latency_max = 0;
+    commands_seen = 0;
+    responses_seen = 0;
+    ready_seen = 0;
+    draws_done = 0;
+    draws_short = 0;
+    least_rate = 0.0;
+    least_seed = 64'd0;
+    total_cycles = 0;
+    for (int port = 0; port < PORTS; port++) port_record_count[port] = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) refresh_count[channel] = 0;
+    clear_bench();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 64'd1;
+    if (!$value$plusargs("draws=%d", draws)) draws = 0;
+    draw_seed = seed_value;
+    seed = mix64(draw_seed);
+    run_name = draws == 0 ? test_name : $sformatf("%s seed %0d", test_name, draw_seed);
+    for (int index = 0; index < MAX_RECORDS; index++) script[index] = '0;
+    $readmemh({"tests/cases/", test_name, ".hex"}, script);
+    for (int index = 0; index < MAX_RECORDS; index++) begin
+      entry = record_at(index);
+      if (int'(entry.op) == OP_SEND) begin
+        port_records[entry.target[2:0]][port_record_count[entry.target[2:0]]] = index;
+        port_record_count[entry.target[2:0]]++;
+      end
+      if (int'(entry.op) == OP_END) begin
+        records = index + 1;
+        break;
+      end
+    end
+    if (records == 0) begin
+      $display("BENCH FAIL no case file with an end record for test %s", test_name);
+      $finish;
+      forever @(negedge clk);
+    end
+    if (draws == 0) $display("test %s, %0d records, seed %0d", test_name, records, seed_value);
+    else $display("test %s, %0d records, %0d draws from seed %0d", test_name, records, draws, seed_value);
+
+    // DRAWS
+    for (int draw = 0; draw < (draws == 0 ? 1 : draws); draw++) begin
+      if (draw > 0) begin
+        restart_bench();
+        draw_seed = seed_value + 64'(draw);
+        seed = mix64(draw_seed);
+        run_name = $sformatf("%s seed %0d", test_name, draw_seed);
+      end
+      run_script();
+      finish_draw();
+      if (errors + partner_errors() != 0) finish_run();
+    end
+    finish_run();
   end
 
 endmodule

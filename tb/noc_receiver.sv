@@ -6,6 +6,7 @@ module noc_receiver
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        restart,        // back to the start state, errors kept
     input  logic [63:0] seed,
     input  int          delay_min,
     input  int          delay_max,
@@ -61,6 +62,15 @@ module noc_receiver
     end
     fill <= next_fill;
     random_state <= next_random(state);
+
+    // RESTART
+    if (restart) begin
+      random_state <= 64'd0;
+      cycle <= 0;
+      fill <= 0;
+      rsp_credit <= 1'b0;
+      for (int entry = 0; entry < RESPONSE_ENTRIES; entry++) free_cycle[entry] = 0;
+    end
   end
 
 endmodule

@@ -6,6 +6,7 @@ module noc_sender
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        restart,        // back to the start state, errors kept
     input  logic [63:0] seed,
     input  int          pause_permille,
     input  int          release_edge,   // first edge after reset that counts credits
@@ -72,6 +73,17 @@ module noc_sender
       req_valid <= 1'b0;
       req_flit <= random_state;
       req_index <= -1;
+    end
+
+    // RESTART
+    if (restart) begin
+      random_state <= 64'd0;
+      edges_out_of_reset <= 0;
+      paused <= 1'b0;
+      credits <= 0;
+      req_valid <= 1'b0;
+      req_flit <= 64'd0;
+      req_index <= 0;
     end
   end
 
