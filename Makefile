@@ -21,18 +21,37 @@ cases:
 
 # CONTINUOUS INTEGRATION
 # Function checks on the sources, then the flow through global placement, the
-# early constraint and tap check on that database, the floorplan check, and
-# the own checks on their bad inputs.
+# early constraint and tap check on that database, the floorplan check, the
+# own checks on their bad inputs, and the workload over many draws.
 ci:
 	signoff run signoff/kigoma.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) check-global
 	signoff run signoff/kigoma.toml --early build/kigoma/3_1_global.odb --out build/signoff/early
 	$(MAKE) check-selftest
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) bench-draws
+	@echo "ci: 5 passed, 0 failed"
 
 # SIGN-OFF
 bench:
 	signoff run signoff/kigoma.toml --only lock,design,bench --out build/signoff/bench
+
+# ISSUE RATE OVER MANY DRAWS
+# The sustained workload over 64 draws of the partner delays, in the base and
+# in the ECO revision at thresholds 0, 1 and 7. A short draw fails the run, and
+# the target stays open only while signoff/pending lists it.
+DRAWS ?= 64
+DRAWS_BUILD := build/draws
+
+.PHONY: bench-draws
+bench-draws: $(ECO_SOURCE)/cases.txt
+	rm -rf $(DRAWS_BUILD)
+	mkdir -p $(DRAWS_BUILD)/base $(DRAWS_BUILD)/eco
+	-$(PYTHON) scripts/eco_bench.py --sources . --work $(DRAWS_BUILD)/base --tests workload \
+	  --plusargs +draws=$(DRAWS) --threads $(ECO_THREADS) > $(DRAWS_BUILD)/base/summary.txt 2>&1
+	-$(PYTHON) scripts/eco_bench.py --sources $(ECO_SOURCE) --work $(DRAWS_BUILD)/eco --cases $(ECO_CASES) \
+	  --tests workload --plusargs +draws=$(DRAWS) --threads $(ECO_THREADS) > $(DRAWS_BUILD)/eco/summary.txt 2>&1
+	set -o pipefail; $(PYTHON) scripts/draws_verdict.py $(DRAWS_BUILD)/base $(DRAWS_BUILD)/eco --draws $(DRAWS) \
+	  --pending signoff/pending --key issue_rate_draws | tee $(DRAWS_BUILD)/verdict.txt
 
 # FULL SIGN-OFF
 # Both revisions: signoff-base rebuilds the base to GDS and its views, runs

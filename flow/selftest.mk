@@ -6,10 +6,10 @@ SELFTEST_EXPECT := bash $(SELFTEST_INPUTS)/expect.sh
 SELFTEST_CLOCK := $(SELFTEST_INPUTS)/clock
 
 .PHONY: check-selftest selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump \
-  selftest-eco-route
+  selftest-eco-route selftest-draws
 
 check-selftest: selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump \
-  selftest-eco-route
+  selftest-eco-route selftest-draws
 	@echo "check-selftest: every check failed on its bad input and passed on its good one"
 
 # THRESHOLD VOLTAGE SHARE
@@ -115,3 +115,21 @@ selftest-eco-route:
 	  bash -c '$(call SELFTEST_ECO_RUN,stopped,9,3)'
 	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/eco_failed.log "eco: detailed route attempt 1 failed with status 1" \
 	  bash -c '$(call SELFTEST_ECO_RUN,failed,2,1)'
+
+# ISSUE RATE OVER MANY DRAWS
+SELFTEST_DRAWS := $(SELFTEST_INPUTS)/draws
+DRAWS_VERDICT = $(PYTHON) scripts/draws_verdict.py $(SELFTEST_DRAWS)/$(1) --draws 3 \
+  --pending $(SELFTEST_DRAWS)/$(2) --key issue_rate_draws
+
+selftest-draws:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/draws_pass.log "draws: PASS" $(call DRAWS_VERDICT,pass,pending_other)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/draws_short.log "FAIL: 1 draws below 4.0" \
+	  $(call DRAWS_VERDICT,short,pending_other)
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/draws_listed.log "draws: OPEN, 1 short draws" \
+	  $(call DRAWS_VERDICT,short,pending_listed)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/draws_stale_row.log "must leave" \
+	  $(call DRAWS_VERDICT,pass,pending_listed)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/draws_error.log "out of slot order" \
+	  $(call DRAWS_VERDICT,error,pending_listed)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/draws_crash.log "does not list its runs" \
+	  $(call DRAWS_VERDICT,crash,pending_listed)

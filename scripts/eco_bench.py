@@ -153,6 +153,7 @@ def main():
                         help="case folders under the source folder, each run with every test")
     parser.add_argument("--tests", nargs="*", help="tests to run, by default every one of the design file")
     parser.add_argument("--trace", action="store_true", help="print the pins' trace into each log")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="plusargs added to every run, such as +draws=64")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
@@ -166,7 +167,7 @@ def main():
         if test is None:
             fail(f"run {entry!r} of the design file names no test")
         if arguments.tests is None or test in arguments.tests:
-            runs.append((test, plusargs))
+            runs.append((test, plusargs + arguments.plusargs))
     missing = set(arguments.tests or []) - {test for test, _ in runs}
     if missing:
         fail(f"the design file has no run for {', '.join(sorted(missing))}")
