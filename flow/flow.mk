@@ -200,5 +200,6 @@ views: $(call view_files,$(KIGOMA_BUILD))
 $(eval $(call view_rules,$(KIGOMA_BUILD),$(LOGS),))
 
 # Setup, hold, slew and load reports for each mode and corner, next to the
-# views (timing_MODE_CORNER.rpt).
+# views (timing_MODE_CORNER.rpt). Each fails when a register or macro clock
+# pin has no clock arrival or an endpoint is unconstrained.
 view-reports: $(call view_reports,$(KIGOMA_BUILD))
