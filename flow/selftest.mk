@@ -6,10 +6,10 @@ SELFTEST_EXPECT := bash $(SELFTEST_INPUTS)/expect.sh
 SELFTEST_CLOCK := $(SELFTEST_INPUTS)/clock
 
 .PHONY: check-selftest selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump \
-  selftest-eco-route
+  selftest-eco-route selftest-view-report
 
 check-selftest: selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump \
-  selftest-eco-route
+  selftest-eco-route selftest-view-report
 	@echo "check-selftest: every check failed on its bad input and passed on its good one"
 
 # THRESHOLD VOLTAGE SHARE
@@ -115,3 +115,27 @@ selftest-eco-route:
 	  bash -c '$(call SELFTEST_ECO_RUN,stopped,9,3)'
 	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/eco_failed.log "eco: detailed route attempt 1 failed with status 1" \
 	  bash -c '$(call SELFTEST_ECO_RUN,failed,2,1)'
+
+# TIMING REPORT CLOCK ARRIVAL
+# flow/views.tcl on a clock gate that clocks two scan flops, with the kit's
+# Liberty and the block's own mode constraints, in shift mode at the slow
+# corner. The first bad run adds a case on the gate's own test enable pin,
+# which the session leaves in place, so the gate keeps no rising arc and
+# neither flop is clocked. The second leaves out the port delays.
+SELFTEST_GATED := $(SELFTEST_BUILD)/gated_flops
+SELFTEST_GATED_SDC := constraints/clocks.sdc $(SELFTEST_INPUTS)/gated_flops_io.sdc
+SELFTEST_GATED_PIN_SDC := $(SELFTEST_INPUTS)/gated_flops_gate_pin.sdc
+SELFTEST_GATED_REPORT = env VIEW=report VIEW_BUILD=$(SELFTEST_GATED) SIGNOFF_MODE=shift REPORT_CORNER=slow \
+  SDC_FILES="$(1)" $(VIEW_RUN)
+
+selftest-view-report:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/gated_flops_db.log "gated_flops: database and parasitics written" \
+	  env GATED_FLOPS_BUILD=$(SELFTEST_GATED) $(OPENROAD) -no_init -no_splash -exit $(SELFTEST_INPUTS)/gated_flops_db.tcl
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/view_report_good.log "register and macro clock pins 2, clocked 2" \
+	  $(call SELFTEST_GATED_REPORT,$(SELFTEST_GATED_SDC))
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/view_report_gate_pin.log \
+	  "timing report: FAIL: 2 register clock pins have no clock arrival (first/CLK second/CLK)" \
+	  $(call SELFTEST_GATED_REPORT,$(SELFTEST_GATED_SDC) $(SELFTEST_GATED_PIN_SDC))
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/view_report_no_delays.log \
+	  "timing report: FAIL: 5 endpoints are unconstrained (q first/D first/SI gate/ENA second/D)" \
+	  $(call SELFTEST_GATED_REPORT,constraints/clocks.sdc)
