@@ -144,7 +144,48 @@ libraries are named ``kigoma_eco_slow``, ``kigoma_eco_fast`` and
 ``kigoma_eco_typical``, and its layout is ``build/kigoma_eco/kigoma_eco.gds``
 (``make eco``).
 
+Each timing report is written in a session of its own corner and mode, on
+the view's parasitics and with the sign-off constraints, driving cell
+included. It opens with the count of register and macro clock pins and how
+many of them the clock reaches. The report target fails when any of those
+pins has no clock arrival or any endpoint is unconstrained, in every mode
+and corner.
+
 Not yet provided: drop reports next to the views. The drop reports of a
-sign-off run stand in ``build/signoff/kigoma/ir``. Each timing report is written in a session of
-its own corner and mode, on the view's parasitics and with the sign-off
-constraints, driving cell included.
+sign-off run stand in ``build/signoff/kigoma/ir``.
+
+Shift-mode timing with the kit's Liberty
+----------------------------------------
+
+The registers behind a clock gate (``ICGx1``) are clocked through the
+gate's CLK to GCLK arcs. In the kit's Liberty the only arc with a rising
+edge has no condition, and beside it stands a fall-only arc with the
+condition ``(ENA) + (!ENA * SE)``. OpenSTA turns an unconditional arc off
+whenever a conditional arc between the same pins has a true condition. The
+shift constraints hold ``scan_en``, and with it the test enable (SE) of
+every clock gate, at 1, so the condition is true and no rising clock edge
+leaves any gate. Every register behind a gate, the register-file clock
+pins among them, then has no clock arrival. Its checks drop out of the
+reports without a violation, and ``check_setup`` lists its data pins as
+unconstrained endpoints. On the placed database of 270151e (``make place``),
+shift mode at the slow corner, 9,496 of the 14,275 register and macro clock
+pins were left without a clock in this way, behind 263 gates.
+
+A chip-level STA of the delivered netlist that uses the shift constraints
+(``views/kigoma_shift.sdc``) with the kit's Liberty must therefore:
+
+- after reading the constraints, make the SE pin of each clock gate that
+  ``scan_en`` holds at 1 don't-care (``set_logic_dc``), and leave the case
+  on ``scan_en`` and on every other pin in place. The gate then passes the
+  clock as it does with SE low. The block's own shift reports are written
+  this way.
+- set no case directly on the gates' SE pins, for example by a case on
+  every ``*/SE`` pin of the netlist, because a case on the pin itself
+  overrides the don't-care and stops the clock again.
+- confirm that every register and macro clock pin of the block has a clock
+  arrival in shift mode. The gates' SE pins then show as unconstrained
+  endpoints, which is expected, because their data is held.
+
+A timer that keeps the unconditional arc's rising edge when the
+conditional arc has none needs no don't-care, but the arrival check
+applies to it as well.
