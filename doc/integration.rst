@@ -157,7 +157,7 @@ sign-off run stand in ``build/signoff/kigoma/ir``.
 Shift-mode timing with the kit's Liberty
 ----------------------------------------
 
-The registers behind a clock gate (``ICGx1``) are clocked through the
+The registers behind a clock gate (the kit's ``ICGx*`` cells) are clocked through the
 gate's CLK to GCLK arcs. In the kit's Liberty the only arc with a rising
 edge has no condition, and beside it stands a fall-only arc with the
 condition ``(ENA) + (!ENA * SE)``. OpenSTA turns an unconditional arc off
