@@ -6,10 +6,10 @@ SELFTEST_EXPECT := bash $(SELFTEST_INPUTS)/expect.sh
 SELFTEST_CLOCK := $(SELFTEST_INPUTS)/clock
 
 .PHONY: check-selftest selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump \
-  selftest-eco-route
+  selftest-eco-route selftest-clock-wires
 
 check-selftest: selftest-vt selftest-reset-x selftest-scan selftest-floorplan selftest-clock selftest-bump \
-  selftest-eco-route
+  selftest-eco-route selftest-clock-wires
 	@echo "check-selftest: every check failed on its bad input and passed on its good one"
 
 # THRESHOLD VOLTAGE SHARE
@@ -115,3 +115,22 @@ selftest-eco-route:
 	  bash -c '$(call SELFTEST_ECO_RUN,stopped,9,3)'
 	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/eco_failed.log "eco: detailed route attempt 1 failed with status 1" \
 	  bash -c '$(call SELFTEST_ECO_RUN,failed,2,1)'
+
+# CLOCK TREE WIRING
+# The good dump keeps the base's wiring with one segment split in two and
+# gives the leaf a new register with its wire; the bad ones move one wire
+# by a track, or drop a base via from the leaf that gained the register.
+SELFTEST_CLOCK_WIRES := $(SELFTEST_INPUTS)/clock_wires
+SELFTEST_CLOCK_WIRES_RUN = $(PYTHON) scripts/clock_wire_check.py --base $(SELFTEST_CLOCK_WIRES)/base.txt \
+  --eco $(SELFTEST_CLOCK_WIRES)/$(1).txt
+
+selftest-clock-wires:
+	@$(SELFTEST_EXPECT) pass $(SELFTEST_BUILD)/clock_wires_good.log \
+	  "clock_wire_check: PASS: 2 clock nets wired as in the base, 1 keeping their base wiring with 1 new register" \
+	  $(call SELFTEST_CLOCK_WIRES_RUN,good)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/clock_wires_rerouted.log \
+	  "clock_wire_check: FAIL: net clknet_0_clk has wiring that differs from the base's" \
+	  $(call SELFTEST_CLOCK_WIRES_RUN,rerouted)
+	@$(SELFTEST_EXPECT) fail $(SELFTEST_BUILD)/clock_wires_cut_leaf.log \
+	  "clock_wire_check: FAIL: net clknet_leaf_3_clk gained registers but does not keep its base wiring" \
+	  $(call SELFTEST_CLOCK_WIRES_RUN,cut_leaf)
