@@ -1,6 +1,8 @@
 # Procedures shared by the parts of the ECO stage (eco/eco_stage.tcl,
 # eco/eco_route.tcl, eco/eco_finish.tcl).
 
+set clock_port clk
+
 # Cells with signal pins and their nets, for eco/eco_patch.py and the check.
 proc write_connectivity {block path} {
   set out [open $path w]
@@ -30,4 +32,76 @@ proc write_connectivity {block path} {
 # first part).
 proc elapsed {step} {
   puts "eco: $step at [expr {[clock seconds] - $::started}] s"
+}
+
+# The net's wire again with every path of the FIXED wire type, point for
+# point, so that the detailed router never rips it up. The router reads the
+# type from the first path and has no command for it. A junction, short or
+# virtual wire stops the copy: the router's own write-back uses none.
+proc fix_wire {net} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 { lappend steps [list path [$decoder getLayer] NULL] }
+      4 { lappend steps [list point {*}[$decoder getPoint]] }
+      5 { lappend steps [list point {*}[$decoder getPoint_ext]] }
+      6 { lappend steps [list via [$decoder getVia]] }
+      7 { lappend steps [list tech_via [$decoder getTechVia]] }
+      8 {
+        # The decoder gives a patch's offsets only by reference, which Tcl
+        # cannot pass, so they are read from the wire's four operands.
+        set index [$decoder getJunctionId]
+        lappend steps [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+      }
+      9 { lappend steps [list iterm [$decoder getITerm]] }
+      10 { lappend steps [list bterm [$decoder getBTerm]] }
+      11 { lset steps end 2 [$decoder getRule] }
+      default { error "the wire of [$net getName] has opcode $opcode, a junction, short or virtual wire" }
+    }
+  }
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach step $steps {
+    set arguments [lrange $step 1 end]
+    switch [lindex $step 0] {
+      path {
+        lassign $arguments layer rule
+        if {$rule eq "NULL"} {
+          $encoder newPath $layer FIXED
+        } else {
+          $encoder newPath $layer FIXED $rule
+        }
+      }
+      point { $encoder addPoint {*}$arguments }
+      via { $encoder addVia {*}$arguments }
+      tech_via { $encoder addTechVia {*}$arguments }
+      rect { $encoder addRect {*}$arguments }
+      iterm { $encoder addITerm {*}$arguments }
+      bterm { $encoder addBTerm {*}$arguments }
+    }
+  }
+  $encoder end
+}
+
+# A join net of new registers (eco/eco_stage.tcl, CLOCK LEAVES) gives its
+# pins and its wires, if it has any, back to its clock leaf.
+proc merge_clock_join {block leaf_name join_name} {
+  set leaf [$block findNet $leaf_name]
+  set join [$block findNet $join_name]
+  if {$leaf eq "NULL" || $join eq "NULL"} {
+    error "clock net $leaf_name or its join net $join_name is missing"
+  }
+  foreach iterm [$join getITerms] {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  if {[$join getWire] ne "NULL"} {
+    [$leaf getWire] append [$join getWire]
+  }
+  odb::dbNet_destroy $join
 }

@@ -23,6 +23,9 @@ if {$detailed_route} {
   read_db $objects/eco_grt.odb
   file delete $reports/drc.rpt
   puts "eco: detailed route skipped, so the touched nets have guides and no wires"
+  foreach join $clock_joins {
+    merge_clock_join [ord::get_db_block] {*}$join
+  }
 }
 set_kit_dont_use
 set ::clock_tree_built 1
@@ -264,6 +267,13 @@ puts $summary "dead cells removed $removed"
 puts $summary "touched nets [llength $touched_nets]"
 if {$detailed_route} {
   puts $summary "route violations $violations, on touched nets $touched_violations"
+  set in [open $reports/clock_wires.txt]
+  set verdict [lsearch -inline -glob [split [read $in] \n] "clock_wire_check: PASS: *"]
+  close $in
+  if {$verdict eq ""} {
+    error "$reports/clock_wires.txt holds no passing clock wire check"
+  }
+  puts $summary "clock tree wiring: [string range $verdict 24 end]"
 }
 if {$detailed_route} {
   puts $summary "detailed route of scope $::env(ECO_ROUTE_SCOPE), $route_time s in $attempts attempts, last iteration $::env(ROUTE_END_ITERATION)"

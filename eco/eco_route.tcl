@@ -4,11 +4,43 @@
 # routes it in detail and writes objects/eco_routed.odb. ECO_ROUTE_SCOPE
 # chooses what is routed:
 #
-# - all (the default): every signal and clock net loses its wires and keeps
-#   its global route guide, and the router runs its own schedule on the
-#   whole block, as the base's detailed route does from its global route.
+# - all (the default): every signal net loses its wires and keeps its
+#   global route guide, and the whole block is routed again from its
+#   guides, as the base's detailed route does from its global route.
 # - touched: only the nets that the edits touched are routed, and the base's
-#   wires stay; the stepped route below.
+#   wires stay.
+#
+# In both scopes every net of the frozen clock tree keeps its base wires.
+# New registers reach their leaf through a join net (eco/eco_stage.tcl,
+# CLOCK LEAVES), which goes back to the leaf after the route.
+#
+# CLOCK WIRES
+# The clock nets' wires are written again with the FIXED wire type
+# (fix_wire). The detailed router then keeps them as they are, as read in
+# its OpenROAD sources (io::Parser::updateNetRouting, FlexDR::main,
+# FlexDRWorker::canRipup, FlexDRWorker::initNets and
+# route_queue_init_queue):
+#
+# - the router marks a net fixed when the first path of its wire is FIXED,
+#   and every net with a wire as initially routed;
+# - a fixed net is never chosen for rip-up, in any mode, and an initially
+#   routed net is left out of the set-up of an incremental iteration;
+# - in its own loop the router runs every rip-up-all iteration as an
+#   incremental one once any net is fixed, because a rip-up-all worker
+#   routes every net of its clip again, fixed or not;
+# - the near-violation mode (2) rips up every net near a marker before it
+#   routes, with no test for fixed nets, and the router's own schedule uses
+#   it six times;
+# - the router compares two fixed shapes for no rule, so a fixed wire on a
+#   fixed pin raises no violation.
+#
+# The route therefore runs step by step in both scopes, on a schedule that
+# has only incremental steps (3) and violation steps (0): the router's own
+# schedule, with its rip-up-all iterations run incrementally as the router
+# itself does, and its near-violation iterations run as violation steps
+# with the same costs. Nets without wires, which in the whole-block route
+# are all the signal nets, are ripped up and routed in every incremental
+# step, as in a rip-up-all one.
 #
 # WHY THE WHOLE BLOCK
 # The touched-net route did not converge. In eco_pass12_8 (final_pass12_d20
@@ -29,14 +61,13 @@
 # itself routes from its guides to no violation in 3 h 9 min at 14 threads
 # (route_pass12_d20), so the whole block is routed the same way here.
 #
-# A retry in a fresh process after DRT-1231 serves only the touched-net
-# route, where the named net can lose its wires. In the whole-block route
-# every net already starts without wires, so DRT-1231 stops the stage.
-#
-# RETRIES OF THE TOUCHED-NET ROUTE
-# It exits with 3 after DRT-1231, having added the named pins and their nets
-# to objects/route_retries.txt, so that the driver can start it again on the
-# same database.
+# RETRIES
+# After DRT-1231 the route exits with 3, having added the named pins and
+# their nets to objects/route_retries.txt, so that the driver can start it
+# again on the same database, where those nets lose their wires. A retry
+# serves only the touched-net route. In the whole-block route every signal
+# net already starts without wires, and a clock net keeps its wires in
+# either scope, so DRT-1231 there stops the stage.
 #
 # A retry inside one process is not used. The router keeps its own copy of
 # the design between calls, and a start after an aborted one carries the
@@ -47,39 +78,36 @@
 # clone's route, started again in its process after DRT-1231, left 3,250
 # violations after iteration 0 against 1,625 in its first start (rel1).
 #
-# STEPS OF THE TOUCHED-NET ROUTE
+# STEPS
 # On a database that already has wires, the router runs its first three
-# iterations (offsets 0, -2 and -5) in its incremental mode, which routes
-# only the nets without wires but builds a worker on every clip of the
-# block, and then repairs violations from its iteration 3 on. Both stops on
-# a routed database of this block came in the incremental iteration with
-# offset -5 (iteration 2): DRT-1231 on a wired register's pin in
-# eco_pass12_6 after 69 minutes, and again when the release clone's route
+# iterations (offsets 0, -2 and -5) incrementally, building a worker on
+# every clip of the block, and repairs violations from its iteration 3 on.
+# Both stops on a routed database of this block came in the incremental
+# iteration with offset -5 (iteration 2): DRT-1231 on a wired register's pin
+# in eco_pass12_6 after 69 minutes, and again when the release clone's route
 # continued from its iteration-7 checkpoint (rel1,
-# u_command_crossbar.queue_write_command[232]_reg/SI). Each incremental
-# iteration costs 25 to 35 minutes at 14 threads on this block.
-#
-# The route therefore runs the router step by step (detailed_route
-# -single_step_dr, then one drt::step_dr per iteration, then drt::step_end):
-# the incremental iterations with offsets 0 and -2, and then the router's
-# own schedule from iteration 3 on, with its costs, until no violation is
-# left. The router's iteration 2 is left out. The router's own loop also
+# u_command_crossbar.queue_write_command[232]_reg/SI). The touched-net route
+# leaves that iteration out, while the whole-block route, whose base routes
+# have not met DRT-1231 there, keeps it. Each incremental iteration costs 25
+# to 35 minutes at 14 threads on this block. The router's own loop also
 # widens the clip of its repair iterations while workers are congested,
 # which a step does not; the steps keep the base sizes.
 #
 # Each step is: the router's iteration number, clip size in global cells,
 # offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker
-# decay, rip-up mode (0 violations only, 1 every net, 2 near violations,
-# 3 incremental) and whether to follow the guides. The costs are the
-# router's route-shape cost (8) and marker cost (32) times its factors.
+# decay, rip-up mode (0 violations only, 3 incremental) and whether to
+# follow the guides. The costs are the router's route-shape cost (8) and
+# marker cost (32) times its factors.
 source flow/settings.tcl
 source flow/route_retry.tcl
 source eco/eco_common.tcl
+source scripts/clock_wires.tcl
 
 proc eco_route_steps {} {
   return {
     {0  7  0  3   8   0   8 0.950 3 1}
     {1  7 -2  3   8   8   8 0.950 3 1}
+    {2  7 -5  3   8   8   8 0.950 3 1}
     {3  7  0  8   8  32  16 0.950 0 0}
     {4  7 -1  8   8  32  16 0.950 0 0}
     {5  7 -2  8   8  32  16 0.950 0 0}
@@ -94,48 +122,48 @@ proc eco_route_steps {} {
     {14 7 -4  8  16  32  24 0.950 0 0}
     {15 7 -5  8  16  32  32 0.950 0 0}
     {16 7 -6  8  16  32  32 0.950 0 0}
-    {17 7 -3  8   8  32  32 0.950 1 0}
+    {17 7 -3  8   8  32  32 0.950 3 0}
     {18 7  0  8  32  32  32 0.950 0 0}
     {19 7 -1  8  32  32  32 0.950 0 0}
     {20 7 -2  8  32  32  80 0.950 0 0}
     {21 7 -3  8  32  32  80 0.950 0 0}
     {22 7 -4  8  32  32  80 0.950 0 0}
-    {23 7 -5  8   8  32  80 0.950 2 0}
+    {23 7 -5  8   8  32  80 0.950 0 0}
     {24 7 -6  8  32  32  80 0.950 0 0}
-    {25 5 -2  8   8  32  80 0.950 1 0}
+    {25 5 -2  8   8  32  80 0.950 3 0}
     {26 7  0  8  64  64  80 0.950 0 0}
     {27 7 -1  8  64  64  80 0.950 0 0}
     {28 7 -2  8  64  64  80 0.950 0 0}
     {29 7 -3  8  64  64  80 0.950 0 0}
-    {30 7 -4  8   8  32 400 0.950 2 0}
+    {30 7 -4  8   8  32 400 0.950 0 0}
     {31 7 -5  8  64  64 400 0.950 0 0}
     {32 7 -6  8  64  64 400 0.950 0 0}
-    {33 3 -1  8   8  32 400 0.950 1 0}
+    {33 3 -1  8   8  32 400 0.950 3 0}
     {34 7  0  8 128 128 400 0.950 0 0}
     {35 7 -1  8 128 128 400 0.950 0 0}
     {36 7 -2  8 128 128 400 0.950 0 0}
-    {37 7 -3  8   8  32 400 0.950 2 0}
+    {37 7 -3  8   8  32 400 0.950 0 0}
     {38 7 -4  8 128 128 400 0.950 0 0}
     {39 7 -5  8 128 128 400 0.950 0 0}
     {40 7 -6  8 128 128 800 0.990 0 0}
-    {41 3 -2  8   8  32 800 0.990 1 0}
+    {41 3 -2  8   8  32 800 0.990 3 0}
     {42 7  0 16 128 128 800 0.990 0 0}
     {43 7 -1 16 128 128 800 0.990 0 0}
-    {44 7 -2 16   8  32 800 0.990 2 0}
+    {44 7 -2 16   8  32 800 0.990 0 0}
     {45 7 -3 16 128 128 800 0.990 0 0}
     {46 7 -4 16 128 128 800 0.990 0 0}
     {47 7 -5 16 128 128 800 0.990 0 0}
     {48 7 -6 16 128 128 800 0.990 0 0}
-    {49 3  0  8   8  32 800 0.990 1 0}
+    {49 3  0  8   8  32 800 0.990 3 0}
     {50 7  0 32 256 256 800 0.999 0 0}
-    {51 7 -1 32   8  32 800 0.999 2 0}
+    {51 7 -1 32   8  32 800 0.999 0 0}
     {52 7 -2 32 256 256 800 0.999 0 0}
     {53 7 -3 32 256 256 800 0.999 0 0}
     {54 7 -4 32 256 256 800 0.999 0 0}
     {55 7 -5 32 256 256 800 0.999 0 0}
     {56 7 -6 32 256 256 800 0.999 0 0}
-    {57 3 -1  8   8  32 800 0.999 1 0}
-    {58 7  0 64   8  32 800 0.999 2 0}
+    {57 3 -1  8   8  32 800 0.999 3 0}
+    {58 7  0 64   8  32 800 0.999 0 0}
     {59 7 -1 64 512 512 800 0.999 0 0}
     {60 7 -2 64 512 512 800 0.999 0 0}
     {61 7 -3 64 512 512 800 0.999 0 0}
@@ -146,13 +174,16 @@ proc eco_route_steps {} {
 }
 
 # The stepped route. END ends it after the step of the router's iteration
-# END or the first one past it (negative: no end before the schedule's).
-# Returns the violations left.
-proc eco_stepped_route {end arguments} {
+# END or the first one past it (negative: no end before the schedule's), and
+# the iterations in SKIP are left out. Returns the violations left.
+proc eco_stepped_route {end skip arguments} {
   detailed_route -single_step_dr {*}$arguments
   set left -1
   foreach step [eco_route_steps] {
     set iteration [lindex $step 0]
+    if {$iteration in $skip} {
+      continue
+    }
     set step_start [clock seconds]
     drt::step_dr {*}[lrange $step 1 end]
     set left [drt::detailed_route_num_drvs]
@@ -180,27 +211,26 @@ read_db $objects/eco_grt.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The violations in the router's report.
-proc report_violations {path} {
-  if {![file exists $path]} {
-    error "the detailed route left no report $path"
+# CLOCK TREE
+set clock_names {}
+foreach net [clock_tree_nets $block $clock_port] {
+  if {[$net getWire] eq "NULL"} {
+    error "clock net [$net getName] has no wires"
   }
-  set in [open $path]
-  set count [regexp -all -line {^\s*violation type:} [read $in]]
-  close $in
-  return $count
+  fix_wire $net
+  dict set clock_names [$net getName] 1
 }
+puts "eco route: [dict size $clock_names] clock nets keep their wires as FIXED, [llength $clock_joins] join nets"
 
-# WHOLE-BLOCK ROUTE
-# Every net with wires loses them and keeps its guide; a net with two pins
-# or more and no guide stops the stage, since it could not be routed again.
-# The router's report is also written after each iteration, so that a
-# stopped run still shows where its violations were.
+# WHOLE-BLOCK SCOPE
+# Every signal net with wires loses them and keeps its guide; a net with two
+# pins or more and no guide stops the stage, since it could not be routed
+# again.
 if {$scope eq "all"} {
   set cleared 0
   set kept 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+    if {[$net isSpecial] || [dict exists $clock_names [$net getName]] || [set wire [$net getWire]] eq "NULL"} {
       continue
     }
     if {[llength [$net getGuides]] == 0} {
@@ -214,36 +244,13 @@ if {$scope eq "all"} {
     incr cleared
   }
   puts "eco route: $cleared nets lose their wires and are routed on their guides, $kept nets of one pin keep theirs"
-  set arguments [list -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1]
-  if {$::env(ROUTE_END_ITERATION) >= 0} {
-    lappend arguments -droute_end_iter $::env(ROUTE_END_ITERATION)
-  }
-  set route_start [clock seconds]
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} result options]
-  set log [utl::teeStringEnd]
-  set out [open $objects/route_times.txt a]
-  puts $out [expr {[clock seconds] - $route_start}]
-  close $out
-  if {$failed} {
-    set pins [lsort -unique [lmap {line pin} [regexp -all -inline \
-      {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]]
-    if {[llength $pins] > 0} {
-      error "DRT-1231 in the whole-block route, where every net already starts without wires: [join $pins {, }]"
-    }
-    return -options $options $result
-  }
-  puts "eco route: [report_violations $reports/drc.rpt] violations left after [expr {[clock seconds] - $route_start}] s"
-  write_db $objects/eco_routed.odb
-  exit 0
 }
 
-# TOUCHED-NET ROUTE
-
+# TOUCHED SCOPE
 # Nets named by DRT-1231 in an earlier attempt lose their wires and are
 # routed on their guides.
 set named {}
-if {[file exists $retries]} {
+if {$scope eq "touched" && [file exists $retries]} {
   set in [open $retries]
   foreach line [split [string trim [read $in]] \n] {
     lassign $line pin name
@@ -260,10 +267,19 @@ if {[file exists $retries]} {
   puts "eco route: [dict size $named] nets named in earlier attempts are routed again"
 }
 
+# ROUTE
+# The whole-block route also writes the router's report after each
+# iteration, so that a stopped run still shows where its violations were.
+if {$scope eq "all"} {
+  set skip {}
+  set arguments [list -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1]
+} else {
+  set skip {2}
+  set arguments [list -output_drc $reports/drc.rpt -verbose 1]
+}
 set route_start [clock seconds]
 utl::teeStringBegin
-set failed [catch {eco_stepped_route $::env(ROUTE_END_ITERATION) [list -output_drc $reports/drc.rpt -verbose 1]} \
-  result options]
+set failed [catch {eco_stepped_route $::env(ROUTE_END_ITERATION) $skip $arguments} result options]
 set log [utl::teeStringEnd]
 set out [open $objects/route_times.txt a]
 puts $out [expr {[clock seconds] - $route_start}]
@@ -274,11 +290,17 @@ if {$failed} {
   if {$result ne "DRT-1231" || [llength $pins] == 0} {
     return -options $options $result
   }
+  if {$scope eq "all"} {
+    error "DRT-1231 in the whole-block route, where every signal net already starts without wires: [join $pins {, }]"
+  }
   set out [open $retries a]
   foreach pin $pins {
     set net [pin_net $block $pin]
     if {$net eq "NULL"} {
       error "DRT-1231 names $pin, which has no net in the block"
+    }
+    if {[dict exists $clock_names [$net getName]]} {
+      error "DRT-1231 on $pin of clock net [$net getName], which keeps its base wires"
     }
     if {[dict exists $named [$net getName]]} {
       error "DRT-1231 again on $pin, whose net [$net getName] an earlier attempt had already routed again"
@@ -290,4 +312,16 @@ if {$failed} {
   exit 3
 }
 puts "eco route: $result violations left after [expr {[clock seconds] - $route_start}] s"
+
+# JOINS
+foreach join $clock_joins {
+  lassign $join leaf_name join_name
+  set join_net [$block findNet $join_name]
+  if {$join_net eq "NULL" || [$join_net getWire] eq "NULL"} {
+    error "join net $join_name of clock net $leaf_name is missing or has no wires"
+  }
+  merge_clock_join $block $leaf_name $join_name
+}
+
+write_clock_wires $block $clock_port $objects/clock_wires_eco.txt
 write_db $objects/eco_routed.odb

@@ -4,9 +4,10 @@
 # patch globally; eco/eco_route.tcl routes in detail (ECO_ROUTE_SCOPE: the
 # whole block again, or the touched nets only), in a fresh process for each
 # attempt, and the touched-net route is started again on the same database
-# while it stops with DRT-1231 (exit 3), at most four attempts in all;
-# eco/eco_finish.tcl times the routed wires with Vt swaps on short paths,
-# fills, checks and writes the outputs.
+# while it stops with DRT-1231 (exit 3), at most four attempts in all; the
+# clock tree's wiring is then checked against the base's
+# (scripts/clock_wire_check.py); eco/eco_finish.tcl times the routed wires
+# with Vt swaps on short paths, fills, checks and writes the outputs.
 set -euo pipefail
 log=$ECO_BUILD/logs/6_eco.log
 mkdir -p "$(dirname "$log")" "$ECO_BUILD/objects"
@@ -33,5 +34,8 @@ if [ "$ECO_DETAILED_ROUTE" != 0 ]; then
     attempt=$((attempt + 1))
     echo "eco: detailed route attempt $attempt after DRT-1231" | tee -a "$log"
   done
+  mkdir -p "$ECO_BUILD/reports"
+  python3 scripts/clock_wire_check.py --base "$ECO_BUILD/objects/clock_wires_base.txt" \
+    --eco "$ECO_BUILD/objects/clock_wires_eco.txt" 2>&1 | tee "$ECO_BUILD/reports/clock_wires.txt" | tee -a "$log"
 fi
 run eco/eco_finish.tcl

@@ -10,8 +10,9 @@ ECO_CELL_LIMIT ?= 400
 ECO_STAGE_THREADS ?= $(ROUTE_THREADS)
 # Development runs may stop at the global route with 0.
 ECO_DETAILED_ROUTE ?= 1
-# all: the whole block is routed again on its guides; touched: only the
-# nets that the edits touched (eco/eco_route.tcl says why all is the default).
+# all: every signal net is routed again on its guides; touched: only the
+# nets that the edits touched (eco/eco_route.tcl says why all is the
+# default). The clock tree keeps its wires in both.
 ECO_ROUTE_SCOPE ?= all
 
 .PHONY: eco eco-synth
@@ -22,7 +23,8 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 eco_SETTINGS = NUM_THREADS=$(ECO_STAGE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
   ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE)
 eco_INPUTS = $(ECO_BASE) $(ECO_BUILD)/1_synth.v eco/eco_run.sh eco/eco_stage.tcl eco/eco_common.tcl eco/eco_route.tcl \
-  eco/eco_finish.tcl eco/eco_patch.py eco/eco_netlist.py scripts/loop_paths.tcl eco/eco_check.py flow/settings.tcl \
+  eco/eco_finish.tcl eco/eco_patch.py eco/eco_netlist.py scripts/loop_paths.tcl scripts/clock_wires.tcl \
+  scripts/clock_wire_check.py eco/eco_check.py flow/settings.tcl \
   flow/report.tcl flow/route_retry.tcl flow/grt_layers.tcl flow/extract.tcl flow/slvt_swaps.tcl flow/routed_swaps.tcl \
   $(TREE_SDC_FILES)
 eco_gds_SETTINGS = GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)

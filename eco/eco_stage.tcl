@@ -3,6 +3,7 @@ source flow/report.tcl
 source eco/eco_common.tcl
 source flow/grt_layers.tcl
 source scripts/loop_paths.tcl
+source scripts/clock_wires.tcl
 
 set build $::env(ECO_BUILD)
 set reports $build/reports
@@ -21,6 +22,15 @@ set_kit_padding
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+
+# BASE CLOCK TREE
+# Its nets keep their wires through the change, and their wiring is written
+# for the check after the detailed route.
+set clock_names {}
+foreach net [clock_tree_nets $block $clock_port] {
+  dict set clock_names [$net getName] 1
+}
+write_clock_wires $block $clock_port $objects/clock_wires_base.txt
 
 # PATCHED NETLIST
 set cell_liberty [kit_liberty $setup_corner [lsort -unique [concat $vt_main $vt_repair]]]
@@ -390,12 +400,55 @@ if {$over_limit} {
 
 # ROUTING
 # Every net on an added or taken cell loses its wires, with the nets that
-# the edits and the sweep touched; the rest keep their detailed route.
+# the edits and the sweep touched, except the clock nets; the rest keep
+# their detailed route.
 foreach inst [concat $added $spares_used] {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
 }
+
+# CLOCK LEAVES
+# A clock net keeps its base wires, which eco/eco_route.tcl holds as FIXED,
+# and the detailed router never routes a fixed net, so it could not reach
+# a new pin on it. The new registers' clock pins therefore move to a join
+# net of their own, with the clock pin of the first one's neighbour, where
+# the join meets the leaf's wires. The join net is routed like any touched
+# net and goes back to the leaf after the route (merge_clock_join). The
+# leaf's via on the neighbour's pin raises no violation, because the router
+# checks no pair of fixed shapes.
+set leaf_flops {}
+foreach pair $new_flops {
+  dict lappend leaf_flops [[[lindex $pair 0] findITerm CLK] getNet] $pair
+}
+set clock_joins {}
+dict for {leaf pairs} $leaf_flops {
+  if {![dict exists $clock_names [$leaf getName]]} {
+    error "the new register [[lindex $pairs 0 0] getName] has its clock from [$leaf getName], no net of the base's clock tree"
+  }
+  set join_name eco_clock_join_[llength $clock_joins]
+  set join [odb::dbNet_create $block $join_name]
+  if {$join eq "NULL"} {
+    error "net $join_name is already in the block"
+  }
+  set pins [list [[lindex $pairs 0 1] findITerm CLK]]
+  foreach pair $pairs {
+    lappend pins [[lindex $pair 0] findITerm CLK]
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $join
+  }
+  touch $join
+  lappend clock_joins [list [$leaf getName] $join_name]
+  puts "eco: [llength $pairs] new registers join clock net [$leaf getName] through $join_name"
+}
+foreach name [dict keys $touched] {
+  if {[dict exists $clock_names $name]} {
+    dict unset touched $name
+  }
+}
+
 # A touched net left with its driver alone, such as the tie output of a
 # spare cluster whose inputs the change all took, is taken out, since the
 # global router gives a one-pin net no guide and the detailed router then
@@ -481,6 +534,7 @@ foreach {name value} [list \
     loop_lines $loop_lines \
     removed $removed \
     touched_names [lmap net $touched_nets {$net getName}] \
+    clock_joins $clock_joins \
     endpoint_pin_names [lmap iterm $endpoint_pins {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] {
   puts $out [list set $name $value]
 }
