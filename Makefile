@@ -76,22 +76,27 @@ signoff-base:
 
 # ECO SIGN-OFF
 # The ECO stage on the base's final database (ECO_BASE) and the ECO
-# revision's views, then the sign-off command on kigoma_eco and beside it
-# the views' timing reports and the own scan, reset, Vt and clock checks on
-# the ECO database. It fails at the end if any of them failed, or if the
-# stage's summary marks the change as over the cell limit.
-ECO_FINAL_CHECKS := check-scan check-reset-x check-vt check-clock
+# revision's views, then the frozen clock tree on the ECO database: its
+# wiring against the base's and its insertion and skew. Only when both pass
+# does the sign-off command run on kigoma_eco, and beside it the views'
+# timing reports and the own scan, reset and Vt checks on the ECO database.
+# It fails at the end if any of them failed, or if the stage's summary marks
+# the change as over the cell limit.
+ECO_FINAL_CHECKS := check-scan check-reset-x check-vt
 ECO_FINAL := build/kigoma_eco
 
 signoff-eco:
 	$(MAKE) eco eco-design eco-views
+	$(PYTHON) scripts/clock_wire_check.py --base-db $(ECO_BASE) --eco-db $(ECO_FINAL)/6_final.odb \
+	  --openroad $(OPENROAD) --work build/checks/clock_wires_eco
+	$(MAKE) check-clock CLOCK_DESIGN=$(ECO_FINAL)/6_final.odb
 	status=0; \
 	signoff run signoff/kigoma_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/kigoma_eco \
 	  > build/signoff_kigoma_eco.log 2>&1 & whole=$$!; \
 	$(MAKE) eco-view-reports || status=1; \
 	for check in $(ECO_FINAL_CHECKS); do \
 	  $(MAKE) $$check SCAN_DESIGN=$(ECO_FINAL)/6_final.odb SCAN_CHAIN_REPORT=$(ECO_FINAL)/reports/scan_chains.txt \
-	    RESET_NETLIST=$(ECO_FINAL)/6_final.v VT_DESIGN=$(ECO_FINAL)/6_final.odb CLOCK_DESIGN=$(ECO_FINAL)/6_final.odb || status=1; \
+	    RESET_NETLIST=$(ECO_FINAL)/6_final.v VT_DESIGN=$(ECO_FINAL)/6_final.odb || status=1; \
 	done; \
 	if grep -q "over the limit" $(ECO_FINAL)/reports/eco.txt; then \
 	  echo "signoff-eco: $$(grep '^added and moved' $(ECO_FINAL)/reports/eco.txt)"; status=1; \
