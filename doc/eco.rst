@@ -412,12 +412,91 @@ final_pass12_d20 it inserts 37 buffers and resizes 6 spares, for +11.8 ps
 at placement parasitics and 1,015 cells added. The buffers count as added
 cells, and a resized spare that the legalization moves counts as moved.
 
+Clock tree
+----------
+
+The change is made on a frozen clock tree. Its cells, their places and
+their wires stay as in the base, so the ECO keeps the base's insertion and
+skew. On final_pass12_d20 the own clock check reads 79.0 ps of skew and
+341.4 ps of insertion at SS, against limits of 80 ps and 350 ps (pass 12
+run record, section Final, views and sign-off).
+
+The tree's nets are those reached from the ``clk`` port through buffers,
+inverters and the clock inputs of the clock gates, down to the register and
+register-file clock pins. They include the clock-gate outputs and the nets
+of the trim and leaf buffers. The stage, the route and the check all find
+them this way (``clock_tree_nets`` in scripts/clock_wires.tcl).
+
+No edit takes the wires off a clock net, in either route scope. The
+detailed route holds them as they are (section How the router keeps the
+clock wires), and the router's write-back leaves them FIXED in the ECO
+database.
+
+The 3 new flops join the clock leaf of the other configuration registers.
+The router never routes a fixed net, so it cannot add the new clock pins
+to the leaf itself. The stage therefore works with a join net:
+
+- Before the global route, the new registers' clock pins move to a join net
+  of their own, together with the clock pin of the first new register's
+  neighbour. The leaf keeps its wires and its other pins.
+- The join net is routed like any touched net. It ends on the neighbour's
+  pin, where the leaf's via already lands. The router checks no pair of
+  fixed shapes, so that via on a pin of another net raises no violation.
+- After the detailed route, the join net's pins and wires go back to the
+  leaf (``merge_clock_join``). The leaf then holds its base wiring whole,
+  plus the connection to the new pins.
+
+Clock wiring check
+------------------
+
+scripts/clock_wire_check.py holds the ECO's clock wiring against the
+base's. It reads two dumps, which list for each clock net its pins and
+every wire and via of its routing as boxes. For each net of the base's tree:
+
+- the net must still be in the tree and keep all of its pins;
+- the metal of each layer, taken as the union of its boxes, and the set of
+  vias must equal the base's;
+- a leaf that gained pins must keep the base's metal and vias whole within
+  its own, and each new pin must belong to a register that the base does
+  not have.
+
+A net that appears in the ECO's tree but not in the base's also fails. The
+metal is compared as a union because the router writes every wire back at
+the end of the route and may split or join its segments. The check names
+every net that differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run by
+     - dumps
+     - when
+   * - eco/eco_run.sh
+     - written in the stage's own sessions, the base's before the edits
+       and the ECO's after the joins are merged
+     - after the detailed route, before the finish
+   * - ``make signoff-eco``
+     - written by scripts/clock_wire_dump.tcl from ``ECO_BASE`` and
+       build/kigoma_eco/6_final.odb
+     - before the sign-off run, followed by ``check-clock`` on the ECO
+       database
+
+``make signoff-eco`` starts the sign-off run only after both have passed.
+The stage's summary repeats the check's result. ``make
+selftest-clock-wires`` (part of ``make check-selftest``) runs the check on
+small dumps written by hand in tests/checks/clock_wires. The good dump
+splits one segment in two and adds a register with its wire to a leaf,
+and it passes. One bad dump moves a wire by a track and the other drops a
+base via from the leaf that gained the register, and both fail, naming
+their net.
+
 Routing the touched nets
 ------------------------
 
 The touched nets (2,855 on final_pass12_d20) lose their wires. They then
 get a global route of the whole block, in which every net that kept its
-wires stays as it is and takes up its tracks.
+wires stays as it is and takes up its tracks. Clock nets are never among
+the touched nets.
 
 On a database where nets already have wires, the detailed router runs its
 first three iterations (offsets 0, -2 and -5) in its incremental mode.
@@ -431,7 +510,7 @@ iteration 3 on. Measured runs:
 - eco_pass12_6 then stopped with DRT-1231 in iteration 2. The pin belonged
   to a wired base register that no edit had touched.
 - The release clone's route, continued from a checkpoint, stopped the same
-  way in its iteration 2 (runs/pass12.rst, Release run).
+  way in its iteration 2 (pass 12 run record, section Release run).
 - An in-process retry of that route then left twice the violations of the
   first start. The router carries its own copy of the design from one call
   to the next.
@@ -444,19 +523,22 @@ The stage therefore runs in three processes (eco/eco_run.sh):
    ``eco_grt.odb``. After DRT-1231 it records the named pin's net in
    ``objects/route_retries.txt`` and exits with status 3. The driver then
    starts it again, and that net loses its wires and is routed on the guide
-   it kept from the base. The driver allows at most four attempts.
+   it kept from the base. The driver allows at most four attempts. A
+   DRT-1231 on a clock pin stops the stage, since a clock net keeps its
+   wires.
 3. eco/eco_finish.tcl fills, connects the supplies, and checks antennas and
    placement. It writes the scan chain report, checks the carried logic,
    and writes the outputs and the summary.
 
+The clock wiring check runs between the second and the third.
+
 The route runs the router step by step (``detailed_route -single_step_dr``,
-one ``drt::step_dr`` for each iteration, ``drt::step_end``). The steps are
-the incremental iterations with offsets 0 and -2, then the router's own
-schedule from iteration 3 on, with its costs and rip-up modes, until no
-violation is left. The router's iteration 2 is left out, because both stops
-came there. Two differences from the router's own loop remain: that
-iteration is missing, and the clip does not widen while workers are
-congested.
+one ``drt::step_dr`` for each iteration, ``drt::step_end``) in both scopes.
+The steps follow the router's own schedule and costs until no violation is
+left, with two changes of rip-up mode for the fixed clock wires (next
+section). The touched-net route leaves out the router's iteration 2,
+because both stops came there. The clip also does not widen while workers
+are congested, as it does in the router's own loop.
 
 The attempt loop has a self-test on a stand-in for openroad (``make
 selftest-eco-route``, part of ``make check-selftest``). The stepped route
@@ -465,11 +547,11 @@ design outside the repository before the first run on this block. After a
 first start abandoned after one step, a second start in the same process
 stopped at 7 violations. A fresh start reached 0.
 
-The first run on this block (eco_pass12_8, runs/pass12.rst) had no
-DRT-1231. Its repair iterations removed only about 5% of the violations
-each: 7,825 after iteration 3, 7,371 after iteration 4 and 7,018 after
-iteration 5. The run was stopped there, so the route has not yet reached
-its end.
+The first run on this block (eco_pass12_8, pass 12 run record, section ECO
+stage on this base) had no DRT-1231. Its repair iterations removed only
+about 5% of the violations each: 7,825 after iteration 3, 7,371 after
+iteration 4 and 7,018 after iteration 5. The run was stopped there, so the
+route has not yet reached its end.
 
 Where the patch lies was read from eco_pass12_8's globally routed
 database, by a script run by hand. The 1,015 added cells fill only 16 of
@@ -489,15 +571,47 @@ small example design, a repair step on a database with 63 violations
 reported 0. A route continued from a written database must therefore
 begin with an incremental step, and that step visits the whole block.
 
+How the router keeps the clock wires
+------------------------------------
+
+Before either route, eco/eco_route.tcl writes each clock net's wire again
+with the FIXED wire type, path for path and point for point
+(``fix_wire``). The router's handling of such nets was read in its
+OpenROAD sources (the reader's ``updateNetRouting``, ``FlexDR::main``, and
+the worker's ``initNets``, ``canRipup``, ``route_queue_init_queue`` and
+``initRipUpNetsFromMarkers``):
+
+- The reader marks a net as fixed when the first path of its wire is
+  FIXED, and every net with a wire as initially routed.
+- ``canRipup`` refuses a fixed net in every mode, and in the incremental
+  mode any initially routed net. The set-up of an incremental iteration
+  leaves initially routed nets out of the nets it routes and keeps their
+  wires as obstacles of the clip.
+- A rip-up-all worker routes every net of its clip again, fixed or not. The
+  router's own loop therefore runs each rip-up-all iteration incrementally
+  once any net is fixed. A step takes its mode as given, so the ECO's
+  schedule makes the same change itself.
+- The near-violation mode rips up every net near a marker before it routes,
+  with no test for fixed nets. The router's own schedule uses it in six
+  iterations (23, 30, 37, 44, 51 and 58), and the ECO's schedule runs them
+  as violation steps with the same costs.
+- The rule checker skips every pair of fixed shapes, so a fixed wire on a
+  fixed pin of another net is no violation.
+
+In the whole-block route every signal net starts without wires, so each
+incremental step routes all of them again, as a rip-up-all step would.
+The clock wires stay fixed obstacles throughout.
+
 Routing the whole block again
 -----------------------------
 
 Since 31fb8fc the stage routes the whole block again by default
-(``ECO_ROUTE_SCOPE = all``; ``touched`` keeps the route above). Every net
-loses its wires and keeps its guide: the untouched nets keep the guides of
-the base's global route, and the touched nets have the ECO's own. The
-router then runs its own schedule, as the base's detailed route does from
-its global route. The reasons, each read from a run or a file:
+(``ECO_ROUTE_SCOPE = all``; ``touched`` keeps the route above). Every
+signal net loses its wires and keeps its guide. The untouched nets keep
+the guides of the base's global route, and the touched nets have the
+ECO's own. The clock nets keep their wires. The route then runs the steps
+of the router's schedule from iteration 0, as the base's detailed route
+does from its global route. The reasons, each read from a run or a file:
 
 - The cell density does not explain eco_pass12_8. Measured on its globally
   routed database by a script run by hand, the 20 um squares that hold most
@@ -516,13 +630,14 @@ its global route. The reasons, each read from a run or a file:
   after iteration 3 and none at the end, in 3 h 9 min at 14 threads. The
   release clone repeated its counts through iteration 7.
 
-With every net unrouted at the start, a retry after DRT-1231 has no wire
-left to take off, so DRT-1231 stops the stage in this scope. The base's
-routes from its global route have not met it (route_pass12_d20 to its end,
-and the release clone's first route through iteration 7). The whole-block route costs about
-as long as the base's, so the stage takes over three hours.
+With every signal net unrouted at the start, a retry after DRT-1231 has no
+wire left to take off, so DRT-1231 stops the stage in this scope. The
+base's routes from its global route have not met it (route_pass12_d20 to
+its end, and the release clone's first route through iteration 7). The
+whole-block route costs about as long as the base's, so the stage takes
+over three hours.
 
-The block's wires then all differ from the base's, so the stage times
+The signal wires then all differ from the base's, so the stage times
 them. The finish extracts the routed database in a session of its own and
 reads the result into both corners. Three kinds of swap follow, each to a
 twin with the same footprint and pins, so no wire moves and no cell is
@@ -542,21 +657,64 @@ database of eco_pass12_8, read as if it were routed), the hold step found
 crashed there: it kept one corner's paths across the other corner's search,
 which frees them.
 
-The whole-block route has run only to the end of its iteration 0, by hand
-on final_pass12_d20 (eco_pass12_9, 1541645's ECO scripts, 14 threads,
+The whole-block route has run on this block only to the end of its
+iteration 0, by hand on final_pass12_d20 with the scripts of 1541645,
+which still took the wires off the clock nets (eco_pass12_9, 14 threads,
 ``ROUTE_END_ITERATION = 0``, 29 min). It took the wires off 83,307 nets and
 met no DRT-1231. The router counted 56,147 violations after iteration 0,
 against 43,338 for the base's route at the same point, and the report at
 its end lists 43,601. Mapped by a script run by hand onto the squares of
 20 um, that report puts 1,169 to 2,397 violations in each of the six
 squares that hold most added cells, against 1,017 to 1,317 in the five
-worst of the other squares; those six hold 11,645 of the 43,601. The base's report after
-its iteration 1 (10,279 in all) holds 34 to 272 in each of them. The
-router's iterations 1 and 2 rip up and route every net of a clip with
-violations again; whether they clear the patch's squares as they cleared
-the base's is not yet known.
+worst of the other squares; those six hold 11,645 of the 43,601. The base's
+report after its iteration 1 (10,279 in all) holds 34 to 272 in each of
+them. The router's iterations 1 and 2 rip up and route every net of a clip
+with violations again; whether they clear the patch's squares as they
+cleared the base's is not yet known.
+
+Tried on the small example design
+---------------------------------
+
+No routed database of this block was at hand for the clock-preserving
+route, so eco/eco_route.tcl was run on the flow's own small example (the
+ORFS gcd design for ASAP7, routed in a build folder outside the
+repository, 6 clock nets and 431 wired nets). A stand-in for the stage
+added one register beside a base register of the leaf clknet_2_0__leaf_clk,
+moved 7 cells to make room, took the wires off their nets and ran the
+stage's own BASE CLOCK TREE and CLOCK LEAVES code, then the global route.
+At 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - steps to 0 violations
+     - clock wiring check
+   * - whole block, 408 signal nets routed again
+     - 0 to 3, 46 s
+     - pass, 5 nets as in the base, the leaf with its base wiring and the
+       join
+   * - touched nets
+     - 0, 1 and 3, 35 s
+     - pass, the same
+   * - whole block with the eco/eco_route.tcl of 270151e
+     - 0 to 3, 56 s
+     - fail, clknet_2_1__leaf_clk routed differently, and the leaf without
+       the neighbour's pin, which that script does not merge back
+
+Four of the six clock nets that the earlier script routed again came back
+on their base tracks, on a block this small. The check gave the same result
+on the dump written in the route's session and on a dump of the written
+database (``--base-db``/``--eco-db``). Extracted, the merged leaf is one
+connected network over its 14 pins. A further trial ran iteration 0 and
+then one step in each rip-up mode (violations, rip-up-all, near-violation
+and incremental). None of them moved a fixed clock wire there, so the
+hazard of the two modes that the ECO's schedule avoids rests on the
+reading of the sources alone.
 
 Not yet checked are timing with routed wires, the end of the ECO's detailed
 route, and the protocol model of the scheduler pipeline, which has no
-postponement. The scan stitching of the new flops was checked on the
+postponement. On this block, neither the stage with the clock-preserving
+route and the join nets nor the clock wiring check on its databases has
+run yet. The scan stitching of the new flops was checked on the
 development database (``make check-scan``, 16 of 16 chains shifted).
