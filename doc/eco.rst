@@ -425,7 +425,12 @@ The tree's nets are those reached from the ``clk`` port through buffers,
 inverters and the clock inputs of the clock gates, down to the register and
 register-file clock pins. They include the clock-gate outputs and the nets
 of the trim and leaf buffers. The stage, the route and the check all find
-them this way (``clock_tree_nets`` in scripts/clock_wires.tcl).
+them this way (``clock_tree_nets`` in scripts/clock_wires.tcl). On this
+block built to its clock tree by the flow of 270151e (``make cts`` at 2
+threads, before any routing), the trace finds 2,601 nets. Their sinks are
+14,259 register clock pins and the 16 register-file clock pins, the 14,275
+sinks that check-clock counts on final_pass12_d20, and 29 dummy loads of
+the tree builder, whose outputs are open.
 
 No edit takes the wires off a clock net, in either route scope. The
 detailed route holds them as they are (section How the router keeps the

@@ -21,7 +21,7 @@ proc clock_tree_nets {block port} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|HB|INV)} $master] &&
+      if {![regexp {^(BUF|HB|INV|CKINV)} $master] &&
           !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
         continue
       }
