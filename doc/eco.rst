@@ -677,8 +677,8 @@ them. The router's iterations 1 and 2 rip up and route every net of a clip
 with violations again; whether they clear the patch's squares as they
 cleared the base's is not yet known.
 
-Tried on the small example design
----------------------------------
+Trials without a routed database of this block
+-----------------------------------------------
 
 No routed database of this block was at hand for the clock-preserving
 route, so eco/eco_route.tcl was run on the flow's own small example (the
@@ -716,6 +716,13 @@ then one step in each rip-up mode (violations, rip-up-all, near-violation
 and incremental). None of them moved a fixed clock wire there, so the
 hazard of the two modes that the ECO's schedule avoids rests on the
 reading of the sources alone.
+
+The stage's BASE CLOCK TREE and CLOCK LEAVES code also ran on this block's
+clock tree database (the ``make cts`` build above), with three registers
+added beside ``column_shift`` registers of the configuration block. They
+joined their two leaves through two join nets, and after the merge the
+check passed, with the other 2,599 nets unchanged. That database has no
+wires yet, so only the pins were compared there.
 
 Not yet checked are timing with routed wires, the end of the ECO's detailed
 route, and the protocol model of the scheduler pipeline, which has no
