@@ -437,9 +437,10 @@ detailed route holds them as they are (section How the router keeps the
 clock wires), and the router's write-back leaves them FIXED in the ECO
 database.
 
-The 3 new flops join the clock leaf of the other configuration registers.
-The router never routes a fixed net, so it cannot add the new clock pins
-to the leaf itself. The stage therefore works with a join net:
+Each of the 3 new flops joins the clock leaf of its neighbour among the
+configuration registers. The router never routes a fixed net, so it cannot
+add the new clock pins to the leaf itself. The stage therefore works with a
+join net for each leaf that gains registers:
 
 - Before the global route, the new registers' clock pins move to a join net
   of their own, together with the clock pin of the first new register's
