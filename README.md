@@ -10,79 +10,48 @@ full scan.
 
 ![routed and filled block, run final_pass12_d20](runs/route_pass12.png)
 
-**Status: kigoma signed off (SIGNOFF PASS on final_pass12_d20); the ECO revision is not.** The eleventh pass (pass12, `runs/pass12.rst`) took
-its stages up to the spare gates from the tenth pass's clean-checkout build
-(f24c6c4; every input of those stages is the same file at 25c4bc5) and
-built the global route and the detailed route by make in a clone of
-25c4bc5. The global-route stage now buffers the two bare scan inputs
-(grt_pass12_d20: +56.2 ps setup at SS, +6.5 ps hold at FF, no overflow),
-and the route converged with no violation after the router's iteration 13
-in 3 h 9 min at 14 threads (route_pass12_d20). The routed repair, at
-21216ab, changes Vt only (19 cells, no new cell or wire) and gives the two
-buffered ports' nets their names back; it may now delay a capture clock up
-to the specification's 80 ps skew limit, which took setup from -1.0 to
-+4.4 ps (39e9b17). The whole `signoff run --record` on the final database (final_pass12_d20; `runs/signoff_final_pass12.txt`) gives SIGNOFF PASS: 27 checks pass, among them slack in both modes at every corner (setup +4.4 ps, hold +4.0 ps), every slew and load item with `port_buffers`, structure, routing (0 violations), drc, lvs and ir (1.81% on VDD, 2.55% on VSS, estimates). The first run, on the repair at 39e9b17, had failed structure on the two buffered ports' net names. Every own check passes on that
-database (clock skew 79.0 ps at SS). The passes before this one are told in
-`runs/history.rst`, `runs/pass10.rst` and `runs/pass11.rst`.
+**Status: kigoma is signed off and kigoma_eco is not. No release has been made.**
 
-The refresh-postponement revision (kigoma_eco) passes its function checks
-from a patched copy (`runs/eco_function.rst`: bench at thresholds 0, 1 and
-7, issue rate 4.000, idle latency 7, mutants 30 of 30). **kigoma_eco is not
-signed off, and no ECO database exists yet.** On final_pass12_d20 the ECO
-stage adds 1,015 cells (975 new gates, 3 flops and 37 setup buffers, with
-156 gates on spares) against the limit of 400, because the base netlist has
-no ungated entry match to reuse (open, `signoff/pending`); its setup repair
-of the patch leaves the changed endpoints at +11.8 ps at placement
-parasitics (c48ebd3).
-
-The ECO's detailed route has never reached its end:
-
-- eco_pass12_6 stopped with DRT-1231 in the router's incremental iteration
-  2, on a pin of a wired base register.
-- The stage then ran in three processes (13bce4c, doc/eco.rst), with a
-  stepped route of the touched nets. Its first run, eco_pass12_8, left
-  26,900, 11,168, 7,825, 7,371 and 7,018 violations after iterations 0, 1,
-  3, 4 and 5, at 23 to 41 min each. It had no DRT-1231. It was stopped by
-  hand, because its repair iterations remove only about 5% each
-  (`runs/pass12.rst`).
-- The patch's cells raise the densest squares' cell area by a few points
-  only (to 57-66%, against up to 62% in the base's clean squares), so
-  spreading them is not the cure. The router's incremental mode routes the
-  new nets against the base's wires as they stand.
-- Since 31fb8fc the stage routes the whole block again on its guides,
-  which is how the base routes clean. It then times the routed wires and
-  swaps Vt on short setup and hold paths without moving a wire (d739c9d;
-  doc/eco.rst, Routing the whole block again). That route has run only
-  to the end of its iteration 0, by hand on final_pass12_d20
-  (eco_pass12_9): 56,147 violations against the base's 43,338 at the same
-  point, over a quarter of the end report's 43,601 in the six 20 um squares
-  that hold most added cells.
-
-kigoma_eco has had no sign-off run. `make signoff-eco`, `make eco-views`
-and `make eco-view-reports` have not yet run on an ECO database.
-
-**No release has been made.** `make signoff` runs both levels. The release
-clone (rel1, clean clone of 75dba63) built the base by make through the
-global route. Its first detailed route repeated route_pass12_d20's
-violation counts through iteration 7 and then died with the session. When
-that route continued from its checkpoint, the router's incremental
-iteration 2 stopped with DRT-1231. The in-process retry then left twice the
-first start's violations, and the run was stopped (`runs/pass12.rst`,
-section Release run).
-
-The clone's route checkpoints were then deleted, so that its route started
-from the global route as route_pass12_d20's did. Pulled to main, the clone
-built the base to its views by make (route_rel1_d20b, 31fb8fc). The route
-repeated route_pass12_d20's violation counts to none at its end, in 3 h 51
-min, and the routed repair gave the same +4.4 ps setup and +4.0 ps hold.
-`make signoff-base` then gave SIGNOFF PASS there at d739c9d: 27 checks,
-setup +4.4 ps at SS and hold +4.0 ps at FF, and every own check passes,
-with clock skew 79.0 ps and insertion 341.4 ps at SS and an SLVT share of
-9.7% (`runs/signoff_rel1_base.txt`). The ECO stage runs over three hours
-and cannot end in the same session, so the ECO stage, signoff-eco and then `make signoff` at
-the release commit come next (`runs/pass12.rst`, The release run from the
-global route again). The base's detailed route (38 GB) and the ECO's
-(about 40 GB) cannot run side by side on this machine.
+- **kigoma (the base).** `make signoff-base` gave SIGNOFF PASS with 27
+  checks on final_pass12_d20 (`runs/signoff_final_pass12.txt`) and again in
+  the release clone rel1 at d739c9d (route_rel1_d20b;
+  `runs/signoff_rel1_base.txt`), with setup +4.4 ps at SS and hold +4.0 ps
+  at FF. Every own check passes on that database. The pass that built it is
+  told in `runs/pass12.rst`, the passes before it in `runs/history.rst`,
+  `runs/pass10.rst` and `runs/pass11.rst`.
+- **Open in the base: the sustained issue rate over many draws.** The
+  sign-off bench runs the workload on one draw of the partner delays (seed
+  1), which issues 4.000 commands per cycle. `make bench-draws` runs 64
+  draws, and 3 of them fall short (least 3.9941, seed 50). A refresh holds
+  its port's in-order slots on all four channels for 220 cycles, the port
+  never catches up, and the row misses of several ports then fall
+  together. Four trial RTL changes did not reach 4.0 on every draw
+  (`runs/issue_rate_draws.rst`). The item stands in `signoff/pending` as
+  `issue_rate_draws`.
+- **Hand-off reports.** The timing reports of the views now time every
+  register in shift mode too: the clock gates whose test enable the mode
+  holds at 1 get a don't-care test enable in the report session, because
+  OpenSTA otherwise stops the clock at every gate (`doc/integration.rst`,
+  Shift-mode timing with the kit's Liberty). Each report fails on an
+  unclocked register or an unconstrained endpoint. These reports have run
+  on a placed database only (14,275 of 14,275 clock pins clocked in shift
+  mode at SS, against 4,779 before), not yet on a routed one.
+- **kigoma_eco (refresh postponement).** Its function checks pass on a
+  patched copy (`runs/eco_function.rst`). No ECO database exists, so it has
+  no layout figure and no sign-off verdict. The ECO stage adds 1,015 cells
+  on final_pass12_d20 against the limit of 400 (open as `eco_cells`). Its
+  route keeps every clock-tree net's wires fixed in both scopes, and new
+  registers join their leaf through a net that is merged back after the
+  route. A wiring check holds the ECO database's clock tree against the
+  base's, and `make signoff-eco` runs it and `check-clock` before the
+  sign-off command (`doc/eco.rst`, Clock tree). That route has run only on a
+  small example outside this block. The whole-block route without fixed
+  clock nets reached the end of its first iteration on final_pass12_d20
+  (eco_pass12_9), with 56,147 violations against the base's 43,338.
+- **Release.** `make signoff` runs both levels. The ECO stage (over three
+  hours) and the base's route (about four) cannot both finish within one
+  working session on this machine, and their detailed routes (38 and about
+  40 GB) cannot run side by side.
 
 ## Targets and results
 
@@ -91,7 +60,7 @@ rest on their typical-only models and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained issue rate | at least 4.0 per cycle | 4.000 | signoff `bench`, final_pass12_d20, 25c4bc5/21216ab |
+| sustained issue rate | at least 4.0 per cycle | least 3.9941 over 64 draws of the partner delays, 3 of them below 4.0 (open); 4.000 on the sign-off bench's draw (seed 1) | `make bench-draws` at 573887e (RTL of ef3558d); signoff `bench`, final_pass12_d20, 25c4bc5/21216ab |
 | idle latency, ingress pin to channel pin | at most 10 cycles | 7 | signoff `bench`, final_pass12_d20, 25c4bc5/21216ab |
 | setup at SS, 1111 ps | slack not negative | +4.4 ps in `func` (`g_channel[2]...u_window.bank[13]_reg` to `hit[7]_reg`); `shift` +1001.1 ps | signoff `slack`, final_pass12_d20, 25c4bc5/21216ab |
 | hold | slack not negative at every corner | +4.0 ps at FF; +9.8 ps at TT; +18.8 ps at SS | signoff `slack`, final_pass12_d20, 25c4bc5/21216ab |
@@ -117,7 +86,8 @@ layout figures stands for it.
 
 | target | specification | measured on kigoma_eco | run, commit |
 |---|---|---|---|
-| function at thresholds 0, 1 and 7 | bench, long-run refresh count, issue rate and idle latency in both settings | 33 of 33 runs pass (11 cases at each threshold); issue rate 4.000, idle latency 7; threshold 0 equal to the base at the pins cycle for cycle | `make eco-bench eco-compare`, `runs/eco_function.rst`, a4be146 |
+| function at thresholds 0, 1 and 7 | bench, long-run refresh count, issue rate and idle latency in both settings | 33 of 33 runs pass (11 cases at each threshold); issue rate 4.000 and idle latency 7 on the bench's draw; threshold 0 equal to the base at the pins cycle for cycle | `make eco-bench eco-compare`, `runs/eco_function.rst`, a4be146; again at 573887e |
+| issue rate over 64 draws at thresholds 0, 1 and 7 | at least 4.0 per cycle | least 3.9941, 3.9977 and 3.9985; 3, 1 and 4 draws below 4.0 (open) | `make bench-draws`, 573887e |
 | mutants on the patched copy | every mutant caught | 30 of 30 | `make eco-function`, `runs/eco_function.rst`, a4be146 |
 | ECO size | at most 400 cells added or moved | 1,015 added, 0 moved (open) | eco_pass12_6, c48ebd3 |
 | setup on the changed endpoints | slack not negative | +11.8 ps at SS at placement parasitics after the stage's repair; not measured on routed wires | eco_pass12_6, c48ebd3 |
@@ -167,7 +137,8 @@ The build folder is `build/`; a link to a cache folder is fine.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, flow to global placement, early constraint check, floorplan check |
+| `make ci` | the test command: function checks, flow to global placement, early constraint check, floorplan check, the own checks' self-tests, and `make bench-draws` |
+| `make bench-draws` | the sustained workload over 64 draws of the partner delays (`DRAWS`), in the base and in the ECO revision at thresholds 0, 1 and 7; it fails on a short draw unless `signoff/pending` lists `issue_rate_draws`, and on a stale row |
 | `make place` | synthesis, floorplan and placement with timing repair |
 | `make gds` | on to the clock tree, spare gates, routing, repair on the routed wires, fill and the GDS; the detailed route runs to the end by default (`ROUTE_END_ITERATION=-1`; 3 h 9 min at 14 threads for route_pass12_d20), and `ROUTE_END_ITERATION=0` gives the capped route of route_d20 and route2_d20; the route writes a checkpoint after every router iteration and, started again with unchanged inputs, continues from the newest one; the repair on the routed wires changes Vt only (data cells, registers, clock gates, trim and leaf buffers, drivers), and `ROUTE_REPAIR_REROUTE=1` lets it add and resize cells and route their nets again |
 | `make views` | hand-off views of both revisions: abstract LEF, netlist, SPEF, SDC for each mode, Liberty for each corner (`make base-views` for the base alone; the ECO revision's come from `make eco-views`, which runs the ECO stage first) |
@@ -182,7 +153,7 @@ The build folder is `build/`; a link to a cache folder is fine.
 | `make eco-function` | `signoff run` of the change's function checks from the patched copy |
 | `make eco` | the ECO stage on the routed base (`ECO_BASE`), to `build/kigoma_eco` and its GDS, in three processes (`eco/eco_run.sh`: edits to global route, detailed route started afresh after DRT-1231 up to four attempts, finish); a change that adds or moves more than 400 cells (`ECO_CELL_LIMIT`) is carried to the end and marked over the limit in `reports/eco.txt`, and `make signoff-eco` fails on it |
 | `make eco-views eco-view-reports` | the same views and reports from the ECO database, in `build/kigoma_eco/views` |
-| `make signoff-eco` | the ECO stage and the ECO revision's views, then `signoff run` on kigoma_eco and beside it the views' timing reports and the own scan, reset, Vt and clock checks on the ECO database; it also fails when the stage's summary marks the change as over the cell limit |
+| `make signoff-eco` | the ECO stage and the ECO revision's views, then the clock wiring check against the base and `check-clock` on the ECO database; only when both pass, `signoff run` on kigoma_eco and beside it the views' timing reports and the own scan, reset and Vt checks; it also fails when the stage's summary marks the change as over the cell limit |
 | `make eco-bench-selftest` | four broken postponement terms, each of which the testbench must fail |
 | `make check-scan check-reset-x check-vt check-clock` | the project's own scan, reset, Vt and clock checks |
 | `make check-selftest` | each own check on a bad input, where it must fail, and on a good one |
