@@ -322,7 +322,8 @@ order, and issues at most one per cycle.
   ``REFRESH_INTERVAL`` takes effect at the next expiry of the timer, and a
   value of 0 stops the timer without cancelling owed refreshes. A nonzero
   value written while the timer is stopped starts it when the packet takes
-  effect. Its first expiry comes ``t_refi`` cycles later.
+  effect. Its first expiry comes ``t_refi`` cycles after the register first
+  holds the new value.
 
 Sustained workload
 ------------------
