@@ -426,3 +426,11 @@ Interval at the limit (test=bank)
    trace at an interval of 2 loads one read for bank 0 in cycle 1, with the
    timer expiring in cycle 1 and every second cycle after, and the read never
    issues.
+
+Owed refreshes (test=bank)
+   With ``REFRESH_INTERVAL`` 40, a row miss of 200 and then 240 cycles on
+   the due bank lets five and then six refreshes become owed, and each must
+   then issue in turn. These two settings lie outside the legal interval
+   (``t_miss`` above ``t_refi``), because no legal setting owes more than
+   one. The testbench stops checking a channel's refresh timing at an expiry
+   that finds 7 owed, so it would not flag a lost expiry.
