@@ -679,56 +679,14 @@ them. The router's iterations 1 and 2 rip up and route every net of a clip
 with violations again; whether they clear the patch's squares as they
 cleared the base's is not yet known.
 
-Trials without a routed database of this block
------------------------------------------------
+What has run
+------------
 
-No routed database of this block was at hand for the clock-preserving
-route, so eco/eco_route.tcl was run on the flow's own small example (the
-ORFS gcd design for ASAP7, routed in a build folder outside the
-repository, 6 clock nets and 431 wired nets). A stand-in for the stage
-added one register beside a base register of the leaf clknet_2_0__leaf_clk,
-moved 7 cells to make room, took the wires off their nets and ran the
-stage's own BASE CLOCK TREE and CLOCK LEAVES code, then the global route.
-At 2 threads:
-
-.. list-table::
-   :header-rows: 1
-
-   * - route
-     - steps to 0 violations
-     - clock wiring check
-   * - whole block, 408 signal nets routed again
-     - 0 to 3, 46 s
-     - pass, 5 nets as in the base, the leaf with its base wiring and the
-       join
-   * - touched nets
-     - 0, 1 and 3, 35 s
-     - pass, the same
-   * - whole block with the eco/eco_route.tcl of 270151e
-     - 0 to 3, 56 s
-     - fail, clknet_2_1__leaf_clk routed differently, and the leaf without
-       the neighbour's pin, which that script does not merge back
-
-Four of the six clock nets that the earlier script routed again came back
-on their base tracks, on a block this small. The check gave the same result
-on the dump written in the route's session and on a dump of the written
-database (``--base-db``/``--eco-db``). Extracted, the merged leaf is one
-connected network over its 14 pins. A further trial ran iteration 0 and
-then one step in each rip-up mode (violations, rip-up-all, near-violation
-and incremental). None of them moved a fixed clock wire there, so the
-hazard of the two modes that the ECO's schedule avoids rests on the
-reading of the sources alone.
-
-The stage's BASE CLOCK TREE and CLOCK LEAVES code also ran on this block's
-clock tree database (the ``make cts`` build above), with three registers
-added beside ``column_shift`` registers of the configuration block. They
-joined their two leaves through two join nets, and after the merge the
-check passed, with the other 2,599 nets unchanged. That database has no
-wires yet, so only the pins were compared there.
+The clock-preserving route and the join nets have run on a small example
+and on this block's clock-tree database, not yet on a routed database of
+this block (``runs/eco_clock_tree.rst``).
 
 Not yet checked are timing with routed wires, the end of the ECO's detailed
 route, and the protocol model of the scheduler pipeline, which has no
-postponement. On this block, neither the stage with the clock-preserving
-route and the join nets nor the clock wiring check on its databases has
-run yet. The scan stitching of the new flops was checked on the
+postponement. The scan stitching of the new flops was checked on the
 development database (``make check-scan``, 16 of 16 chains shifted).

@@ -811,6 +811,8 @@ standard-cell area without macros.
 Records:
 
 - ``window_depth.rst``: the window depth from trial synthesis and throughput.
+- ``eco_clock_tree.rst``: the clock-preserving ECO route and the join nets
+  on a small example and on this block's clock-tree database.
 - ``issue_rate_draws.rst``: the sustained workload over 256 draws of the
   partner delays, what limits the short draws and the trial changes.
 - ``placement.rst``: the placed timing, the scheduler loop and the change it
