@@ -57,6 +57,16 @@ standard-cell area without macros.
      - 0
      - 56,147 after iteration 0 (ended there)
      -
+   * - grt_rel2_d20
+     - cf8eb9b (layout inputs as 25c4bc5)
+     - 20
+     - second release clone (rel2) on a new machine, built from an empty build folder by make global_route (8 threads) in 1 h 2 min, peak 4.8 GB: place -19.7 ps setup and -5.1 ps hold, cts +0.2 and +8.0, spares +0.2 and +6.2, global route 302 s with no overflow and 1,051,932 um, then the repair and 1,920 SLVT margin swaps; the same figures as grt_pass12_d20
+     - +56.2 (global route)
+     - 0
+     - +6.5 (global route)
+     - 0
+     - not routed
+     -
    * - route_rel1_d20b
      - 75dba63 to the global route, 31fb8fc from the route (d739c9d from its middle, ECO inputs only)
      - 20
