@@ -66,7 +66,7 @@ copy is not kept.
 Trial changes
 -------------
 
-Each change below was made in a scratch copy of the RTL and run over seeds 1
+Each change below was made in a scratch copy of the RTL at cf8eb9b and run over seeds 1
 to 256. None of them landed. The refresh trials ran against a copy of the
 testbench's controller with its refresh-timing checks turned off, because
 they change the timers' phase from what the interface specification's
@@ -107,11 +107,19 @@ testbench expects.
      - 1
      - 17
      - 3.9885
+   * - the queue counts a window entry free in the cycle of its grant, not
+       a cycle later (the grant then drives the queue's read decision)
+     - refill the window a cycle sooner, so that it holds more of the queue
+     - 2
+     - 8
+     - 3.9941
 
 Staggering the timers holds a port on one channel at a time, but every
 refresh then stops a port, four times as often, and four ports stop together
 when the due banks differ. A shorter slot round trip and a faster drain move
-which draws fall short, not how many. For scale, these bounds were also run
+which draws fall short, not how many. The earlier refill helps, as a deeper
+window does, but leaves 8 of 256 short, and it puts the credit logic at the
+end of the scheduler loop, whose routed slack is a few picoseconds. For scale, these bounds were also run
 and are not changes the specification allows:
 
 .. list-table::
