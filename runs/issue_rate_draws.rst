@@ -110,7 +110,7 @@ testbench expects.
    * - the queue counts a window entry free in the cycle of its grant, not
        a cycle later (the grant then drives the queue's read decision)
      - refill the window a cycle sooner, so that it holds more of the queue
-     - 2
+     - 3
      - 8
      - 3.9941
 
@@ -118,8 +118,8 @@ Staggering the timers holds a port on one channel at a time, but every
 refresh then stops a port, four times as often, and four ports stop together
 when the due banks differ. A shorter slot round trip and a faster drain move
 which draws fall short, not how many. The earlier refill helps, as a deeper
-window does, but leaves 8 of 256 short, and it puts the credit logic at the
-end of the scheduler loop, whose routed slack is a few picoseconds. For scale, these bounds were also run
+window does, but leaves 8 of 256 short, and it hangs the queue's credit
+and read decision on the grant at the end of the scheduler loop. For scale, these bounds were also run
 and are not changes the specification allows:
 
 .. list-table::
