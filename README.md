@@ -25,7 +25,7 @@ full scan.
   draws, and 3 of them fall short (least 3.9941, seed 50). A refresh holds
   its port's in-order slots on all four channels for 220 cycles, the port
   never catches up, and the row misses of several ports then fall
-  together. Four trial RTL changes did not reach 4.0 on every draw
+  together. Five trial RTL changes did not reach 4.0 on every draw
   (`runs/issue_rate_draws.rst`). The item stands in `signoff/pending` as
   `issue_rate_draws`.
 - **Hand-off reports.** The timing reports of the views now time every
@@ -49,9 +49,9 @@ full scan.
   clock nets reached the end of its first iteration on final_pass12_d20
   (eco_pass12_9), with 56,147 violations against the base's 43,338.
 - **Release.** `make signoff` runs both levels. The ECO stage (over three
-  hours) and the base's route (about four) cannot both finish within one
-  working session on this machine, and their detailed routes (38 and about
-  40 GB) cannot run side by side.
+  hours) starts from the routed base, whose detailed route takes about four,
+  and the two detailed routes (38 and about 40 GB) cannot run side by side
+  on a 47 GB build machine.
 
 ## Targets and results
 
