@@ -45,3 +45,8 @@ joined their two leaves through two join nets, and after the merge the
 check passed, with the other 2,599 nets unchanged. That database has no
 wires yet, so only the pins were compared there.
 
+
+On the routed base of the rel2 rebuild (5_2_repair.odb of route_rel2_d20),
+scripts/clock_wire_check.py dumped the clock tree from the database twice
+and compared the dumps: 2,601 clock nets, 6 MB of dump, pass, in 7 s. This
+exercises the dump on a routed database of this block, not the ECO's route.
