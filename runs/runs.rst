@@ -57,6 +57,16 @@ standard-cell area without macros.
      - 0
      - 56,147 after iteration 0 (ended there)
      -
+   * - route_rel2_d20
+     - cf8eb9b (layout inputs as 25c4bc5), 44fb15e from the route
+     - 20
+     - rel2 from grt_rel2_d20 by make signoff-base (ROUTE_THREADS 14): detailed route with route_pass12_d20's counts (43,338, 10,279, 8,647, 732, 246, 155, 95, 26 after iterations 0 to 7, then 3, 2 and none) in 11,631 s (3 h 14 min); routed repair as route_pass12_d20 (-11.3 ps before the swaps, +4.4 ps setup and +4.0 ps hold after, clock spread 79.0 ps at SS)
+     - +4.4 (routed repair)
+     - 0
+     - +4.0 (routed repair)
+     - global route 0
+     - 0
+     -
    * - grt_rel2_d20
      - cf8eb9b (layout inputs as 25c4bc5)
      - 20
