@@ -422,3 +422,46 @@ first. Its whole-block route alone takes about as long as the base's, so it
 cannot end within the session; if it dies with the session, the next
 session starts it again, and then runs ``make signoff`` at the release
 commit.
+
+Rebuild on a new machine
+------------------------
+
+The build machine was replaced, and its cache with every database. A second
+release clone (rel2) of cf8eb9b built the base from an empty build folder
+by ``make global_route NUM_THREADS=8`` in 1 h 2 min (grt_rel2_d20). Every
+stage gave the figures of the pass12 build, among them +56.2 ps setup and
++6.5 ps hold at the global route with no overflow. The clone was then
+pulled to 44fb15e, whose changes since cf8eb9b touch no input of a layout
+stage, and ``make signoff-base NUM_THREADS=8 ROUTE_THREADS=14
+SIGNOFF_JOBS=11`` ran from the detailed route on (route_rel2_d20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - route_rel1_d20b
+     - route_rel2_d20
+   * - detailed route violations after iterations 0 to 3
+     - 43,338, 10,279, 8,647, 732
+     - 43,338, 10,279, 8,647, 732
+   * - detailed route
+     - 3 h 51 min to none
+     - 3 h 14 min to none
+   * - routed repair (setup at SS, hold at FF)
+     - -11.3 to +4.4 ps, +4.0 ps
+     - -11.3 to +4.4 ps, +4.0 ps
+   * - whole sign-off run
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks (55 min)
+   * - clock skew and insertion at SS
+     - 79.0 ps, 341.4 ps
+     - 79.0 ps, 341.4 ps
+
+runs/signoff.csv did not change (excerpt: runs/signoff_rel2_base.txt). The
+view reports now carry the clock-arrival check. Every report clocks 14,275
+of 14,275 register and macro clock pins with no unconstrained endpoint, and
+shift mode at SS gives +1001.1 ps setup and +20.6 ps hold (263 clock gates
+with a don't-care test enable). Every own check passes on the final
+database, with 16 of 16 scan chains, 0 of 668 outputs unknown after reset,
+SLVT 9.7% of 85,508 cells and every self-test. The ECO stage did not run in
+this clone.

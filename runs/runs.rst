@@ -60,10 +60,10 @@ standard-cell area without macros.
    * - route_rel2_d20
      - cf8eb9b (layout inputs as 25c4bc5), 44fb15e from the route
      - 20
-     - rel2 from grt_rel2_d20 by make signoff-base (ROUTE_THREADS 14): detailed route with route_pass12_d20's counts (43,338, 10,279, 8,647, 732, 246, 155, 95, 26 after iterations 0 to 7, then 3, 2 and none) in 11,631 s (3 h 14 min); routed repair as route_pass12_d20 (-11.3 ps before the swaps, +4.4 ps setup and +4.0 ps hold after, clock spread 79.0 ps at SS)
-     - +4.4 (routed repair)
+     - rel2 from grt_rel2_d20 by make signoff-base (ROUTE_THREADS 14): detailed route with route_pass12_d20's counts (43,338, 10,279, 8,647, 732, 246, 155, 95, 26 after iterations 0 to 7, then 3, 2 and none) in 11,631 s (3 h 14 min); routed repair as route_pass12_d20 (-11.3 ps before the swaps, +4.4 ps setup and +4.0 ps hold after, clock spread 79.0 ps at SS); final, gds, views and their six timing reports (14,275 of 14,275 clock pins clocked in every mode and corner); whole signoff run --record: SIGNOFF PASS, 27 checks, runs/signoff.csv unchanged; every own check passes, skew 79.0 ps and insertion 341.4 ps at SS; make signoff-base 4 h 24 min, peak 37.7 GB (runs/signoff_rel2_base.txt; runs/pass12.rst, Rebuild on a new machine)
+     - +4.4 (sign-off)
      - 0
-     - +4.0 (routed repair)
+     - +4.0 (sign-off)
      - global route 0
      - 0
      -

@@ -16,7 +16,9 @@ full scan.
   checks on final_pass12_d20 (`runs/signoff_final_pass12.txt`) and again in
   the release clone rel1 at d739c9d (route_rel1_d20b;
   `runs/signoff_rel1_base.txt`), with setup +4.4 ps at SS and hold +4.0 ps
-  at FF. Every own check passes on that database. The pass that built it is
+  at FF. Rebuilt on a new machine from an empty build folder, the base
+  repeated every figure and passed again at 44fb15e (route_rel2_d20;
+  `runs/signoff_rel2_base.txt`). Every own check passes on those databases. The pass that built it is
   told in `runs/pass12.rst`, the passes before it in `runs/history.rst`,
   `runs/pass10.rst` and `runs/pass11.rst`.
 - **Open in the base: the sustained issue rate over many draws.** The
@@ -33,9 +35,11 @@ full scan.
   holds at 1 get a don't-care test enable in the report session, because
   OpenSTA otherwise stops the clock at every gate (`doc/integration.rst`,
   Shift-mode timing with the kit's Liberty). Each report fails on an
-  unclocked register or an unconstrained endpoint. These reports have run
-  on a placed database only (14,275 of 14,275 clock pins clocked in shift
-  mode at SS, against 4,779 before), not yet on a routed one.
+  unclocked register or an unconstrained endpoint. On the rebuilt base
+  (route_rel2_d20) all six reports clock 14,275 of 14,275 register and
+  macro clock pins with no unconstrained endpoint, and shift mode at SS
+  gives +1001.1 ps setup and +20.6 ps hold. On a placed database the shift
+  session without the change clocked 4,779 of them.
 - **kigoma_eco (refresh postponement).** Its function checks pass on a
   patched copy (`runs/eco_function.rst`). No ECO database exists, so it has
   no layout figure and no sign-off verdict. The ECO stage adds 1,015 cells
