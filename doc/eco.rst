@@ -540,7 +540,7 @@ The stage therefore runs in three processes (eco/eco_run.sh):
 The clock wiring check runs between the second and the third.
 
 The route runs the router step by step (``detailed_route -single_step_dr``,
-one ``drt::step_dr`` for each iteration, ``drt::step_end``) in both scopes.
+one ``drt::step_dr`` for each iteration, ``drt::step_end``) in every scope.
 The steps follow the router's own schedule and costs until no violation is
 left, with two changes of rip-up mode for the fixed clock wires (next
 section). The touched-net route leaves out the router's iteration 2,
@@ -678,6 +678,38 @@ report after its iteration 1 (10,279 in all) holds 34 to 272 in each of
 them. The router's iterations 1 and 2 rip up and route every net of a clip
 with violations again; whether they clear the patch's squares as they
 cleared the base's is not yet known.
+
+Routing the patch's region
+--------------------------
+
+A third scope, ``ECO_ROUTE_SCOPE = region``, sits between the two. The
+region is every square micrometre within ``ECO_ROUTE_MARGIN`` (5 um) of an
+added or taken cell. The touched nets, and every signal net with a wire or
+via shape in the region, lose their wires and keep their guides; the rest of
+the block keeps the base's wires, and the clock nets keep theirs as in every
+scope (``clear_region_wires`` in eco/eco_common.tcl). The route then runs
+the touched-net route's steps, without the router's iteration 2, with a
+retry after DRT-1231, and writes the router's report after each iteration.
+
+The reasons, each from a run or a file read above:
+
+- The touched-net route left about 9 violations a net after iteration 0.
+  Its new nets met the base's wires over the patch's cells, which the
+  incremental iterations may not move. In the region those wires are gone,
+  and the nets around the patch are routed together from their guides, as
+  in the whole-block route.
+- Most added cells lie in six of the block's 77 squares of 20 um, so the
+  region is a small part of the block. The repair iterations build workers
+  only on clips with violations, so after the first step the route works
+  in the region and at the ends of the long nets that leave it.
+- The whole-block route costs about as long as the base's (about four
+  hours), and the base's own route takes over three. The two in a row do not
+  fit the session in which a replaced build machine rebuilds the base.
+
+The scope has run on the flow's own small example design outside the
+repository, with ten of its cells named as the patch and a margin of
+0.5 um: 268 of 425 wired nets lost their wires, and the route ended at 0
+violations in 41 s. It has not yet run on this block.
 
 What has run
 ------------

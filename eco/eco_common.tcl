@@ -105,3 +105,85 @@ proc merge_clock_join {block leaf_name join_name} {
   }
   odb::dbNet_destroy $join
 }
+
+# PATCH REGION (eco/eco_route.tcl, region scope)
+# The region is every square micrometre, on a grid of 1 um from the origin,
+# within MARGIN um of a cell named in CELLS. A signal net with a wire or
+# via shape that reaches into it loses its wires and keeps its guide, so
+# that the patch's cells and the nets around them are routed together from
+# their guides, as in the whole-block route; every other net keeps its
+# wires. Clock nets (CLOCK_NAMES, a dictionary of names) and special nets
+# keep theirs. A net with pins and wires in the region but no guide stops
+# the stage, since it could not be routed again. Returns the region's area
+# in um2 and the counts of nets cleared and kept.
+proc wire_in_region {wire region_name tile} {
+  upvar 1 $region_name region
+  set paths [odb::dbWirePathItr]
+  set wire_path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $wire_path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set x1 [expr {[$shape xMax] / $tile}]
+      set y0 [expr {[$shape yMin] / $tile}]
+      set y1 [expr {[$shape yMax] / $tile}]
+      for {set x [expr {[$shape xMin] / $tile}]} {$x <= $x1} {incr x} {
+        for {set y $y0} {$y <= $y1} {incr y} {
+          if {[info exists region($x,$y)]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc clear_region_wires {block clock_names cells margin_um} {
+  set tile [$block getDbUnitsPerMicron]
+  if {![string is double -strict $margin_um] || $margin_um < 0} {
+    error "the region margin '$margin_um' is not a length of 0 um or more"
+  }
+  if {[llength $cells] == 0} {
+    error "the region has no cell to route around"
+  }
+  set margin [expr {round($margin_um * $tile)}]
+  array set region {}
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "region cell $name is not in the block"
+    }
+    set box [$inst getBBox]
+    set x1 [expr {([$box xMax] + $margin) / $tile}]
+    set y0 [expr {([$box yMin] - $margin) / $tile}]
+    set y1 [expr {([$box yMax] + $margin) / $tile}]
+    for {set x [expr {([$box xMin] - $margin) / $tile}]} {$x <= $x1} {incr x} {
+      for {set y $y0} {$y <= $y1} {incr y} {
+        set region($x,$y) 1
+      }
+    }
+  }
+  set cleared 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $clock_names [$net getName]] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    if {![wire_in_region $wire region $tile]} {
+      incr kept
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        error "net [$net getName] has wires and pins in the region but no global route guide"
+      }
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  return [list [array size region] $cleared $kept]
+}

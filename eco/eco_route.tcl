@@ -9,8 +9,11 @@
 #   guides, as the base's detailed route does from its global route.
 # - touched: only the nets that the edits touched are routed, and the base's
 #   wires stay.
+# - region: the touched nets, and every signal net with a wire or via within
+#   ECO_ROUTE_MARGIN um of an added or taken cell, lose their wires and are
+#   routed on their guides; the rest of the block keeps the base's wires.
 #
-# In both scopes every net of the frozen clock tree keeps its base wires.
+# In every scope every net of the frozen clock tree keeps its base wires.
 # New registers reach their leaf through a join net (eco/eco_stage.tcl,
 # CLOCK LEAVES), which goes back to the leaf after the route.
 #
@@ -34,7 +37,7 @@
 # - the router compares two fixed shapes for no rule, so a fixed wire on a
 #   fixed pin raises no violation.
 #
-# The route therefore runs step by step in both scopes, on a schedule that
+# The route therefore runs step by step in every scope, on a schedule that
 # has only incremental steps (3) and violation steps (0): the router's own
 # schedule, with its rip-up-all iterations run incrementally as the router
 # itself does, and its near-violation iterations run as violation steps
@@ -65,9 +68,9 @@
 # After DRT-1231 the route exits with 3, having added the named pins and
 # their nets to objects/route_retries.txt, so that the driver can start it
 # again on the same database, where those nets lose their wires. A retry
-# serves only the touched-net route. In the whole-block route every signal
-# net already starts without wires, and a clock net keeps its wires in
-# either scope, so DRT-1231 there stops the stage.
+# serves the touched and region routes. In the whole-block route every
+# signal net already starts without wires, and a clock net keeps its wires
+# in every scope, so DRT-1231 there stops the stage.
 #
 # A retry inside one process is not used. The router keeps its own copy of
 # the design between calls, and a start after an aborted one carries the
@@ -86,9 +89,10 @@
 # iteration with offset -5 (iteration 2): DRT-1231 on a wired register's pin
 # in eco_pass12_6 after 69 minutes, and again when the release clone's route
 # continued from its iteration-7 checkpoint (rel1,
-# u_command_crossbar.queue_write_command[232]_reg/SI). The touched-net route
-# leaves that iteration out, while the whole-block route, whose base routes
-# have not met DRT-1231 there, keeps it. Each incremental iteration costs 25
+# u_command_crossbar.queue_write_command[232]_reg/SI). The touched and
+# region routes, which keep wired nets, leave that iteration out, while the
+# whole-block route, whose base routes have not met DRT-1231 there, keeps
+# it. Each incremental iteration costs 25
 # to 35 minutes at 14 threads on this block. The router's own loop also
 # widens the clip of its repair iterations while workers are congested,
 # which a step does not; the steps keep the base sizes.
@@ -203,8 +207,8 @@ source $objects/eco_state.tcl
 set retries $objects/route_retries.txt
 
 set scope $::env(ECO_ROUTE_SCOPE)
-if {$scope ni {all touched}} {
-  error "ECO_ROUTE_SCOPE is '$scope', not all or touched"
+if {$scope ni {all touched region}} {
+  error "ECO_ROUTE_SCOPE is '$scope', not all, touched or region"
 }
 
 read_db $objects/eco_grt.odb
@@ -246,11 +250,21 @@ if {$scope eq "all"} {
   puts "eco route: $cleared nets lose their wires and are routed on their guides, $kept nets of one pin keep theirs"
 }
 
-# TOUCHED SCOPE
-# Nets named by DRT-1231 in an earlier attempt lose their wires and are
-# routed on their guides.
+# REGION SCOPE
+# The patch's region and the nets that lose their wires there
+# (clear_region_wires, eco/eco_common.tcl).
+if {$scope eq "region"} {
+  set region_cells [concat $added_names $spares_used_names]
+  lassign [clear_region_wires $block $clock_names $region_cells $::env(ECO_ROUTE_MARGIN)] area cleared kept
+  puts "eco route: region of $area um2 within $::env(ECO_ROUTE_MARGIN) um of [llength $region_cells]\
+    patch cells; $cleared nets lose their wires and are routed on their guides, $kept keep theirs"
+}
+
+# NAMED NETS
+# In the touched and region scopes, nets named by DRT-1231 in an earlier
+# attempt lose their wires and are routed on their guides.
 set named {}
-if {$scope eq "touched" && [file exists $retries]} {
+if {$scope ne "all" && [file exists $retries]} {
   set in [open $retries]
   foreach line [split [string trim [read $in]] \n] {
     lassign $line pin name
@@ -268,14 +282,22 @@ if {$scope eq "touched" && [file exists $retries]} {
 }
 
 # ROUTE
-# The whole-block route also writes the router's report after each
-# iteration, so that a stopped run still shows where its violations were.
-if {$scope eq "all"} {
-  set skip {}
-  set arguments [list -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1]
-} else {
-  set skip {2}
-  set arguments [list -output_drc $reports/drc.rpt -verbose 1]
+# The whole-block and region routes also write the router's report after
+# each iteration, so that a stopped run still shows where its violations
+# were. The touched and region routes leave out iteration 2 (STEPS).
+switch $scope {
+  all {
+    set skip {}
+    set arguments [list -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1]
+  }
+  region {
+    set skip {2}
+    set arguments [list -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1]
+  }
+  touched {
+    set skip {2}
+    set arguments [list -output_drc $reports/drc.rpt -verbose 1]
+  }
 }
 set route_start [clock seconds]
 utl::teeStringBegin

@@ -2,9 +2,10 @@
 # ECO STAGE DRIVER, called by eco/eco_stage.mk with the stage's settings in
 # the environment. eco/eco_stage.tcl edits, repairs, places and routes the
 # patch globally; eco/eco_route.tcl routes in detail (ECO_ROUTE_SCOPE: the
-# whole block again, or the touched nets only), in a fresh process for each
-# attempt, and the touched-net route is started again on the same database
-# while it stops with DRT-1231 (exit 3), at most four attempts in all; the
+# whole block again, the touched nets only, or the region around the patch),
+# in a fresh process for each attempt, and the touched-net or region route is
+# started again on the same database while it stops with DRT-1231 (exit 3),
+# at most four attempts in all; the
 # clock tree's wiring is then checked against the base's
 # (scripts/clock_wire_check.py); eco/eco_finish.tcl times the routed wires
 # with Vt swaps on short paths, fills, checks and writes the outputs.

@@ -44,7 +44,7 @@ full scan.
   patched copy (`runs/eco_function.rst`). No ECO database exists, so it has
   no layout figure and no sign-off verdict. The ECO stage adds 1,015 cells
   on final_pass12_d20 against the limit of 400 (open as `eco_cells`). Its
-  route keeps every clock-tree net's wires fixed in both scopes, and new
+  route keeps every clock-tree net's wires fixed in every scope, and new
   registers join their leaf through a net that is merged back after the
   route. A wiring check holds the ECO database's clock tree against the
   base's, and `make signoff-eco` runs it and `check-clock` before the
