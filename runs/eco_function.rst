@@ -25,7 +25,7 @@ was quiet. The last part of the bank run refreshes every 10 cycles with a
 refresh busy time of 145, so the next expiry comes while the due bank is
 still busy. The end check now waits up to
 1000 cycles for the owed banks and then compares the refresh count with the
-expiry count since reset. We also added a deadline that holds while no
+expiry count since reset. It also has a deadline that holds while no
 command for the channel is waiting, so that no refresh may be postponed with
 an empty window, and a check that two refreshes in consecutive cycles leave
 at least the threshold owed. A ``+cases`` plusarg names the case folder,

@@ -3,7 +3,7 @@ ECO stage development on route_d20
 
 The ECO stage (``make eco``, ``eco/eco_stage.mk``) applies the
 refresh-postponement patch to the routed final database of the base and
-writes ``build/kigoma_eco``. We developed it on a copy of route_d20's final
+writes ``build/kigoma_eco``. It was developed on a copy of route_d20's final
 database (``ECO_BASE=build/eco_dev/6_final.odb``), whose netlist comes from an
 older synthesis than the current flow's. Every run used 4 threads
 (``ECO_THREADS=4``) unless noted, ``ROUTE_END_ITERATION=0`` and the patched
@@ -144,7 +144,7 @@ synthesis gives the same 1,131 gates against the patched netlist, so the
 production base will need about as many. A remap of the copied logic onto
 the spare masters alone gave 2,176 cells, and onto the full LVT library
 with abc's area scripts 1,447 and 1,946, so the copy as synthesized is the
-smallest we found.
+smallest of those tried.
 
 With the default ``ECO_CELL_LIMIT`` of 400 the stage stops after the edits
 and the repair on the changed endpoints (eco_limit, 7.5 min, 3 threads)::

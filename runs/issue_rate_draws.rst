@@ -8,7 +8,7 @@ the response. The testbench draws them from ``+seed``. Sign-off runs one draw
 (seed 1), which issues in every cycle. Over many draws the block falls short
 of four commands per cycle in a few.
 
-We ran the testbench's workload run on the RTL at cf8eb9b (Verilator, built
+The testbench's workload run ran on the RTL at cf8eb9b (Verilator, built
 as the sign-off command builds it, the rate printed to four decimals) for
 seeds 1 to 256. The draws that fall short:
 
@@ -33,7 +33,7 @@ copy) no draw of the 256 falls short.
 What the state shows
 --------------------
 
-We read the state in the idle cycles with a copy of the testbench that prints
+The state in the idle cycles was read with a copy of the testbench that prints
 the slot rings, windows, queues and bank timers from inside the design. That
 copy is not kept.
 

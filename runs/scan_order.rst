@@ -4,7 +4,7 @@ Hold at the clock tree and the scan order
 cts_pad_d20 inserted 9,524 hold buffers on 6,378 endpoints, against 508 on
 cts_d20, and its global route (grt_pad_d20) then found 9,542 endpoints
 under a 20 ps hold margin and had not finished repairing them after more
-than 100 minutes. We counted the loads of the hold buffers on cts_pad_d20's
+than 100 minutes. The loads of the hold buffers were counted on cts_pad_d20's
 database:
 
 .. list-table::

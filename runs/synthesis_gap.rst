@@ -4,7 +4,7 @@ Synthesis gap and placement spread
 The frozen netlist (ef3558d, 74,431 cells) was 500 to 630 ps short when
 placement repair started, and that repair took 40 to 55 minutes a run
 (place_grid_d20: 17 minutes of repair_design, 59 minutes of repair_timing
-from -577 ps over 9,040 endpoints). We looked for the cause before the third
+from -577 ps over 9,040 endpoints). The cause was looked for before the third
 pass. Every trial below started from the floorplan database of
 place_grid_d20 (3b36fe4) and ran with 2 or 4 threads in a scratch folder; the
 scripts were not committed.
