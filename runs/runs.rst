@@ -57,6 +57,16 @@ standard-cell area without macros.
      - 0
      - 56,147 after iteration 0 (ended there)
      -
+   * - eco_rel2
+     - 9d55abc
+     - 20
+     - make signoff-eco in the rel2 clone on route_rel2_d20's final database (ECO_ROUTE_SCOPE all, 14 threads), stopped in its route's iteration 3 when the build machine was replaced, so its logs and databases are lost; figures as read from the stage log during the run: 74 changed endpoints from 3 new registers; 1,015 cells added (975 new gates, 3 flops, 37 buffers; 156 gates on spares), none moved; 51 patch cells to SLVT, 6 taken spares resized, no hold buffer; the 3 new registers join clknet_leaf_75_clk_regs through eco_clock_join_0; global route at 539 s; the route kept the wires of 2,601 clock nets as FIXED and took them off 80,707 signal nets; 55,994, 12,505 and 9,459 violations after iterations 0, 1 and 2, which took 2,040, 3,083 and 3,096 s; peak about 36 GB
+     - +11.8 (changed endpoints, placement)
+     -
+     - +34.0
+     - 0
+     - 9,459 after iteration 2 (stopped in iteration 3)
+     -
    * - route_rel2_d20
      - cf8eb9b (layout inputs as 25c4bc5), 44fb15e from the route
      - 20
