@@ -276,7 +276,11 @@ if {$detailed_route} {
   puts $summary "clock tree wiring: [string range $verdict 24 end]"
 }
 if {$detailed_route} {
-  puts $summary "detailed route of scope $::env(ECO_ROUTE_SCOPE), $route_time s in $attempts attempts, last iteration $::env(ROUTE_END_ITERATION)"
+  set scope $::env(ECO_ROUTE_SCOPE)
+  if {$scope eq "region"} {
+    append scope " ($::env(ECO_ROUTE_MARGIN) um)"
+  }
+  puts $summary "detailed route of scope $scope, $route_time s in $attempts attempts, last iteration $::env(ROUTE_END_ITERATION)"
 } else {
   puts $summary "detailed route skipped (ECO_DETAILED_ROUTE 0), touched nets not routed"
 }
