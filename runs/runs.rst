@@ -57,6 +57,16 @@ standard-cell area without macros.
      - 0
      - 56,147 after iteration 0 (ended there)
      -
+   * - grt_rel3_d20
+     - 9d55abc
+     - 20
+     - third release clone (rel3) on another new machine, from an empty build folder by make signoff-base (NUM_THREADS 8, ROUTE_THREADS 14), through the global route in 1 h 2 min: place -19.7 ps setup and -5.1 ps hold, cts +0.2 and +8.0, spares +0.2 and +6.2, as in grt_rel2_d20; the global route then differs from grt_rel2_d20, from the same committed inputs and with tools that report the same versions (whether the spare-gate database was bit for bit the same is not known): 319 s, no overflow, 1,051,247 um (against 1,051,932), 500 slew and 2 capacitance violations repaired (against 503 and 2), 236 hold buffers, 2,094 SLVT margin swaps in 17 rounds (against 1,920 in 14), +55.6 ps setup and +9.8 ps hold (against +56.2 and +6.5); the cause of the difference is not known
+     - +55.6
+     - 0
+     - +9.8
+     - 0
+     - not routed
+     -
    * - eco_rel2
      - 9d55abc
      - 20
