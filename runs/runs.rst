@@ -57,6 +57,26 @@ standard-cell area without macros.
      - 0
      - 56,147 after iteration 0 (ended there)
      -
+   * - eco_rel3
+     - b044c95 to 68368a3 (ECO scripts); base route_rel3_d20
+     - 20
+     - make signoff-eco ECO_ROUTE_SCOPE=region (14 threads) on route_rel3_d20's final database: 74 changed endpoints from 3 new registers; 1,131 gates (156 on spares, 975 new, 3 flops), 265 dead cells removed, 47 patch cells to SLVT, 6 taken spares resized, 46 buffers, no hold buffer; changed endpoints +12.2 ps setup and +34.0 ps hold at placement parasitics; scheduler loop at SS, placement parasitics, +100.8, +108.4, +88.1 and +91.1 ps in channels 0 to 3; 1,024 cells added, none moved (over 400); the 3 new registers join clknet_leaf_75_clk_regs through eco_clock_join_0; global route at 507 s; the region route kept 2,601 clock nets' wires as FIXED, and the region of 3,961 um2 (14.7% of the die) within 5 um of 1,180 patch cells took the wires off 14,744 nets and left them on 65,948; the route was killed by the kernel's out-of-memory handler 5 min into iteration 0 at 24.7 GB, with the base's sign-off run beside it; eco/eco_route.tcl started again by hand on the same eco_grt.odb, alone on the machine (runs/eco_rel3.rst)
+     - +12.2 (changed endpoints, placement)
+     -
+     - +34.0
+     - 0
+     - see runs/eco_rel3.rst
+     -
+   * - route_rel3_d20
+     - 9d55abc
+     - 20
+     - rel3 from grt_rel3_d20 by make signoff-base (ROUTE_THREADS 14): detailed route 42,808, 10,263, 8,855, 540, 110, 93, 18, 17, 17, 1, 1 and no violations after iterations 0 to 11, in 13,303 s (3 h 42 min); routed repair -10.3 to +6.1 ps setup, hold +1.5 to +1.9 ps, 7 clock cells swapped, late-sink spread 86.4 to 77.4 ps; final, gds, views and six timing reports (14,275 of 14,275 clock pins clocked); whole signoff run --record (restarted after the final stage with SIGNOFF_JOBS 5): SIGNOFF PASS, 27 checks, setup +6.1 ps at SS, hold +4.7 ps at FF, 872,802 um; every own check passes, skew 77.4 ps and insertion 340.2 ps at SS, 16 of 16 chains, 0 of 668 outputs unknown after reset, SLVT 9.7% of 85,493 cells (runs/signoff_rel3_base.txt)
+     - +6.1 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - global route 0
+     - 0
+     - 12,609
    * - grt_rel3_d20
      - 9d55abc
      - 20

@@ -18,7 +18,13 @@ full scan.
   `runs/signoff_rel1_base.txt`), with setup +4.4 ps at SS and hold +4.0 ps
   at FF. Rebuilt on a new machine from an empty build folder, the base
   repeated every figure and passed again at 44fb15e (route_rel2_d20;
-  `runs/signoff_rel2_base.txt`). Every own check passes on those databases. The pass that built it is
+  `runs/signoff_rel2_base.txt`). On a third machine, from the same
+  committed inputs at 9d55abc, the stages repeat to the spare gates, but
+  the global route and everything after it differ (cause not known). That
+  layout (route_rel3_d20) also gives SIGNOFF PASS with 27 checks, with
+  setup +6.1 ps at SS, hold +4.7 ps at FF, skew 77.4 ps and insertion
+  340.2 ps at SS (`runs/signoff_rel3_base.txt`). Every own check passes on
+  those databases. The pass that built it is
   told in `runs/pass12.rst`, the passes before it in `runs/history.rst`,
   `runs/pass10.rst` and `runs/pass11.rst`.
 - **Open in the base: the sustained issue rate over many draws.** The
@@ -49,13 +55,20 @@ full scan.
   route. A wiring check holds the ECO database's clock tree against the
   base's, and `make signoff-eco` runs it and `check-clock` before the
   sign-off command (`doc/eco.rst`, Clock tree). That route has run only on a
-  small example outside this block. The whole-block route without fixed
-  clock nets reached the end of its first iteration on final_pass12_d20
-  (eco_pass12_9), with 56,147 violations against the base's 43,338.
+  small example outside this block and in two stopped runs on it. The
+  whole-block route with fixed clock wires (eco_rel2) went from 55,994 to
+  9,459 violations in its first three iterations, about 50 minutes each,
+  and was lost with its machine. A region scope
+  (`ECO_ROUTE_SCOPE=region`) takes the wires off only the 14,744 nets near
+  the patch (eco_rel3); its first start was killed for memory beside the
+  base's sign-off run (`runs/eco_rel3.rst`). The default scope stays
+  `all`.
 - **Release.** `make signoff` runs both levels. The ECO stage (over three
   hours) starts from the routed base, whose detailed route takes about four,
   and the two detailed routes (38 and about 40 GB) cannot run side by side
-  on a 47 GB build machine.
+  on a 47 GB build machine, nor can the ECO's route run beside the base's
+  sign-off run (eco_rel3). Base and ECO together do not fit one 8-hour
+  session on a replaced machine.
 
 ## Targets and results
 
