@@ -709,7 +709,13 @@ The reasons, each from a run or a file read above:
 The scope has run on the flow's own small example design outside the
 repository, with ten of its cells named as the patch and a margin of
 0.5 um: 268 of 425 wired nets lost their wires, and the route ended at 0
-violations in 41 s. It has not yet run on this block.
+violations in 41 s. On this block (eco_rel3, ``runs/eco_rel3.rst``) the
+region of 1,180 added and taken cells is 3,961 um2, 14.7% of the die, and
+14,744 signal nets lose their wires against 80,707 in the whole-block
+route. The router's iteration 0 still builds a worker on every clip, and
+the first start was killed for memory beside the base's sign-off run, so
+the scope has no finished route on this block yet, and the default stays
+``all``.
 
 What has run
 ------------
