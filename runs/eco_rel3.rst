@@ -55,3 +55,13 @@ eco/eco_route.tcl was then started again by hand on the stage's own
 threads, ``ECO_ROUTE_SCOPE=region``, ``ECO_ROUTE_MARGIN=5``). Its progress
 when the session's records were written:
 
+- iteration 0: 35,283 violations in 1,907 s (32 min), peak about 35 GB;
+  against 26,900 for the touched-net route (eco_pass12_8) and 55,994 for
+  the whole-block route (eco_rel2) after the same iteration.
+
+About 3.0 violations per net routed again here, against about 9 per net
+in the touched-net route and 0.7 in the whole-block route. The router
+writes its report from iteration 1 on, so where these violations lie is
+not yet mapped. Iteration 1 was under way when the session's records were
+written, and the route dies with the session, so whether the region route
+converges is not known.
