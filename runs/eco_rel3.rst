@@ -62,6 +62,12 @@ when the session's records were written:
 About 3.0 violations per net routed again here, against about 9 per net
 in the touched-net route and 0.7 in the whole-block route. The router
 writes its report from iteration 1 on, so where these violations lie is
-not yet mapped. Iteration 1 was under way when the session's records were
-written, and the route dies with the session, so whether the region route
-converges is not known.
+not yet mapped.
+
+- iteration 1: 9,784 violations in 2,075 s (35 min), against 12,505 for
+  the whole-block route (eco_rel2) and 10,263 for the base's own route
+  (route_rel3_d20) after the same iteration.
+
+The next step (iteration 3, the first repair step, since iteration 2 is left
+out) was under way when the session ended, and the route dies with it, so
+whether the region route converges is not known.
