@@ -919,3 +919,6 @@ Records:
 - ``signoff_final_pass12.txt``: the whole sign-off run of that pass.
 - ``route_pass12.png``: its routed and filled block, drawn by the fill stage
   and scaled down as ``route.png``.
+- ``route_rel3.png``: the routed and filled block of route_rel3_d20 (the
+  base rebuilt at 9d55abc), drawn by the fill stage and scaled down as
+  ``route.png``.

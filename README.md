@@ -8,7 +8,7 @@ per-bank refresh, and returns responses to each port in order through four
 64x64 reorder macros. It is one flat ASAP7 block at 900 MHz (1111 ps) with
 full scan.
 
-![routed and filled block, run final_pass12_d20](runs/route_pass12.png)
+![routed and filled block, run route_rel3_d20](runs/route_rel3.png)
 
 **Status: kigoma is signed off and kigoma_eco is not. No release has been made.**
 
