@@ -260,6 +260,10 @@ puts $summary "changed endpoints after repair, placement parasitics: setup $chan
 foreach line $loop_lines {
   puts $summary "$line at $setup_corner after repair, placement parasitics"
 }
+puts $summary "changed endpoints after placement, placement parasitics: setup $placed_setup ps at $setup_corner, hold $placed_hold ps at $hold_corner"
+foreach line $placed_loop_lines {
+  puts $summary "$line at $setup_corner after placement, placement parasitics"
+}
 foreach line $routed_lines {
   puts $summary $line
 }
