@@ -219,6 +219,60 @@ foreach pair $new_flops {
   puts "eco: [unescaped [$flop getName]] stitched after [unescaped [$after getName]]"
 }
 
+# FIRST PLACEMENT
+# The new gates are placed before the repair, so that the repair times them
+# where they will stand. Every cell of the base, taken spares included, is
+# locked meanwhile.
+#
+# Each new cell keeps ECO_PLACEMENT_PADDING free sites on either side.
+# Without padding the legalizer packed the patch into every gap beside its
+# loads: in eco_rel3's global-route database one 10 um square held 193
+# added cells, 25.5 um2 of them on 51.6 um2 of the base's, and 3,439 cell
+# pins, where no square of the base holds more than 2,800 (95% hold 2,488
+# or fewer). The region route's first two iterations left 9,784 violations,
+# 8,050 of them inside the region; 4,803 lay between touched nets alone and
+# 2,533 between a touched net and one cleared in the region, and the six
+# squares with the most added pins held 5,670.
+#
+# Before the legalization the new cells are placed globally at
+# ECO_PLACEMENT_DENSITY among the locked base ("none" leaves the step out),
+# so that the patch starts from the wire-length optimum among its fixed
+# neighbours rather than from eco/eco_patch.py's first positions. In
+# development runs on eco_rel3's edits, with the placement after the repair:
+#
+# - padding 0, no global placement: 104,192 um of global route on the
+#   touched nets, and up to 1,405 added-cell pins in a 10 um square;
+# - padding 2 or 3 alone: 104,192 and 105,254 um, 1,167 and 1,085 pins;
+# - padding 2 with global placement at 0.68 or 0.76: 71,037 and 71,134 um,
+#   567 and 556 pins, and no square of added cells above 68.1% of its area.
+#
+# With the placement after the repair (cbd1823), the repair's +12.2 ps on
+# the changed endpoints became -104.5 ps once the cells had moved, and the
+# scheduler loop of channel 0 -47.0 ps, so the placement comes first.
+set pad $::env(ECO_PLACEMENT_PADDING)
+if {![string is integer -strict $pad] || $pad < 0} {
+  error "ECO_PLACEMENT_PADDING is '$pad', not a count of sites"
+}
+set density $::env(ECO_PLACEMENT_DENSITY)
+set first_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend first_locked $inst
+  }
+}
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst $pad $pad
+}
+if {$density ne "none"} {
+  global_placement -density $density -pad_left $pad -pad_right $pad
+}
+detailed_placement
+foreach inst $first_locked {
+  $inst setPlacementStatus PLACED
+}
+elapsed "first placement"
+
 # TIMING OF THE TOUCHED LOGIC
 # Repair stays on the changed endpoints, since repair_timing would take up
 # the base's own paths across the block. Setup paths into them get SLVT
@@ -362,33 +416,9 @@ puts "eco: [llength $added] cells added, [llength $spares_used] spares used"
 
 # PLACEMENT
 # Only added cells and resized spares may move: every other placed cell is
-# locked around the legalization and released after it.
-#
-# Each added cell keeps ECO_PLACEMENT_PADDING free sites on either side.
-# Without padding the legalizer packed the patch into every gap beside its
-# loads: in eco_rel3's global-route database one 10 um square held 193
-# added cells, 25.5 um2 of them on 51.6 um2 of the base's, and 3,439 cell
-# pins, where no square of the base holds more than 2,800 (95% hold 2,488
-# or fewer). The region route's first two iterations left 9,784 violations,
-# 8,050 of them inside the region and 7,336 between the patch's own nets
-# only; the six squares with the most added pins held 5,670. The padding
-# spreads the patch over more of the base's free sites.
-#
-# Before the legalization the added cells are placed globally at
-# ECO_PLACEMENT_DENSITY, the base's cells and the resized spares held, so
-# that the patch starts from the wire-length optimum among its fixed
-# neighbours rather than from eco/eco_patch.py's first positions. In a
-# development run on eco_rel3's edits ("none" leaves the step out):
-#
-# - padding 0, no global placement: 104,192 um of global route on the
-#   touched nets, and up to 1,405 added-cell pins in a 10 um square;
-# - padding 2 or 3 alone: 104,192 and 105,254 um, 1,167 and 1,085 pins;
-# - padding 2 with global placement at 0.68 or 0.76: 71,037 and 71,134 um,
-#   567 and 556 pins, and no square of added cells above 68.1% of its area.
-set pad $::env(ECO_PLACEMENT_PADDING)
-if {![string is integer -strict $pad] || $pad < 0} {
-  error "ECO_PLACEMENT_PADDING is '$pad', not a count of sites"
-}
+# locked around the legalization and released after it. The new gates
+# already stand where the first placement put them, so this legalization
+# places the repair's buffers and resized cells, with the same padding.
 foreach inst $added {
   dpl::set_padding_inst $inst $pad $pad
 }
@@ -398,16 +428,6 @@ foreach inst [$block getInsts] {
       ![dict exists $resized_spares [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  }
-}
-set density $::env(ECO_PLACEMENT_DENSITY)
-if {$density ne "none"} {
-  foreach name [dict keys $resized_spares] {
-    [$block findInst $name] setPlacementStatus LOCKED
-  }
-  global_placement -density $density -pad_left $pad -pad_right $pad
-  foreach name [dict keys $resized_spares] {
-    [$block findInst $name] setPlacementStatus PLACED
   }
 }
 detailed_placement
@@ -430,8 +450,8 @@ foreach inst [$block getInsts] {
   }
 }
 set total [expr {[llength $added] + $moved}]
-# The repair above timed the patch where eco/eco_patch.py had put it; the
-# placement moves it, so the changed endpoints and the loop are timed again.
+# The legalization moves the repair's buffers and resized cells, so the
+# changed endpoints and the loop are timed again.
 estimate_parasitics -placement
 set placed_setup [changed_slack max $setup_corner]
 set placed_hold [changed_slack min $hold_corner]
