@@ -413,6 +413,63 @@ final_pass12_d20 it inserts 37 buffers and resizes 6 spares, for +11.8 ps
 at placement parasitics and 1,015 cells added. The buffers count as added
 cells, and a resized spare that the legalization moves counts as moved.
 
+Placing the patch
+-----------------
+
+eco/eco_patch.py gives each new cell a first position beside the cells it
+connects to. The stage then places the new gates before the repair (FIRST
+PLACEMENT in eco/eco_stage.tcl). Every cell of the base, taken spares
+included, is locked. The new cells are placed globally at a target density
+of ``ECO_PLACEMENT_DENSITY`` (0.68), starting from those positions, and
+legalized with ``ECO_PLACEMENT_PADDING`` (2) free sites on either side.
+The repair then times the cells where they stand. A second legalization
+after it places the repair's buffers and resized spares with the same
+padding.
+
+The reason is the density of the patch as the legalizer alone left it:
+
+- On eco_rel3's globally routed database (``runs/eco_rel3.rst``), one
+  10 um square held 193 added and taken cells (25.5 um2 on 51.6 um2 of the
+  base's cells) and 3,439 cell pins. No square holds more than 2,800 pins
+  of the base's cells, and 95% of squares hold 2,488 or fewer.
+- The region route's report after iteration 1 (9,784 violations) put
+  8,050 of them inside the region. 4,803 lay between touched nets alone
+  and 2,533 between a touched net and one cleared in the region. The six
+  squares with the most added pins held 5,670.
+
+The development runs on eco_rel3's edits, each read by a script run by
+hand on its globally routed database, placed the patch after the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement of the added cells
+     - touched nets' global route
+     - added-cell pins in the worst 10 um square
+   * - legalization alone (eco_rel3)
+     - 104,192 um
+     - 1,405
+   * - legalization, 2 free sites a side
+     - 104,192 um
+     - 1,167
+   * - legalization, 3 free sites a side
+     - 105,254 um
+     - 1,085
+   * - global placement at 0.68, 2 sites
+     - 71,037 um
+     - 567
+   * - global placement at 0.76, 2 sites
+     - 71,134 um
+     - 556
+
+Placed after the repair (cbd1823), the patch lost the repair's timing. The
+changed endpoints went from +12.2 ps to -104.5 ps at placement
+parasitics, and the scheduler loop of channel 0 went to -47.0 ps. Placed
+before it (35455bc, in a development run), the repair needed 27 buffers
+instead of 46. After the second legalization the changed endpoints read
++21.5 ps for setup and +31.1 ps for hold, and the loop +70.4 ps or more.
+1,005 cells were added, and two resized spares moved.
+
 Clock tree
 ----------
 

@@ -71,3 +71,122 @@ not yet mapped.
 The next step (iteration 3, the first repair step, since iteration 2 is left
 out) was under way when the session ended, and the route dies with it, so
 whether the region route converges is not known.
+
+Where the region route's violations lay
+---------------------------------------
+
+The router's report after iteration 1 (``drc.rpt-1.rpt``, 9,784
+violations) survived on the machine. A script run by hand mapped it onto
+the region and onto the nets that the route had cleared, which were found
+again by running ``clear_region_wires`` on a copy of the stage's
+``eco_grt.odb``:
+
+- by type: 4,784 end-of-line keep-out, 2,130 shorts, 1,079 end-of-line
+  spacing, 1,039 metal spacing, 504 cut spacing, 173 rechecks and 75 cut
+  shorts;
+- by the nets on each side: 4,803 between touched nets alone (the 3,034
+  nets that had no wires in ``eco_grt.odb``), 2,533 between a touched net
+  and a net cleared in the region, 1,174 between cleared nets, 936 between
+  a cleared and a kept net, 285 between a touched and a kept net, 49 with
+  a cell's own shapes and 4 between kept nets;
+- by place: 8,050 inside the region and 1,734 outside it.
+
+The six 10 um squares with the most violations held 5,670 of them. They
+are the squares with the most added cells. Cell area and cell pins in
+each 10 um square were counted on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - square (um)
+     - violations
+     - added and taken cells
+     - their area (um2)
+     - base cells' area (um2)
+     - cell pins
+   * - 60-70 x 50-60
+     - 1,549
+     - 193
+     - 25.5
+     - 51.6
+     - 3,439
+   * - 170-180 x 30-40
+     - 1,062
+     - 139
+     - 17.5
+     - 47.2
+     - 2,968
+   * - 70-80 x 20-30
+     - 916
+     - 127
+     - 17.1
+     - 44.6
+     - 2,840
+   * - 170-180 x 40-50
+     - 757
+     - 126
+     - 15.6
+     - 48.1
+     - 2,829
+
+No square holds more than 2,800 pins of the base's own cells, and 95% of
+the squares hold 2,488 or fewer. The legalizer had packed the patch into
+the free sites beside its loads, and most violations lie where that left
+the most pins. The touched-net route (eco_pass12_8) and the whole-block
+route (eco_rel2) had routed a placement made the same way.
+
+The session ended during the route's iteration 3, which was at 8,199
+violations at 70%.
+
+Placement trials
+----------------
+
+Development runs of eco/eco_stage.tcl, started by hand on the same base and
+patched netlist in folders outside the build (7 threads each, two at a
+time), tried padding and global placement of the added cells. They placed
+the patch after the repair, as the stage then did. Their globally routed
+databases were read by the same script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - legalization's displacement, total and most
+     - touched nets' global route
+     - added-cell pins in the worst 10 um square
+   * - eco_rel3 (legalization alone)
+     - 3,419.8 um, 5.8 um
+     - 104,192 um
+     - 1,405
+   * - 2 free sites a side
+     - 4,355.7 um, 7.6 um
+     - 104,192 um
+     - 1,167
+   * - 3 free sites a side
+     - 4,846.5 um, 8.5 um
+     - 105,254 um
+     - 1,085
+   * - global placement at 0.68, 2 sites
+     - 491.6 um, 2.9 um (after global placement)
+     - 71,037 um
+     - 567
+   * - global placement at 0.76, 2 sites
+     - 527.7 um, 2.7 um (after global placement)
+     - 71,134 um
+     - 556
+
+The global placement with ``-incremental`` did nothing ("Identified all
+instances as placed. Skipping incremental mode"); without it, the
+placer's conjugate-gradient start and 445 Nesterov iterations moved the
+1,024 added cells among 88,574 fixed ones.
+
+Commit cbd1823 put the global placement and the padding into the stage,
+after the repair. Its ``make signoff-eco`` run showed the changed
+endpoints at -104.5 ps for setup after the placement (+12.2 ps before it),
+and the scheduler loop at -47.0, -24.3, +45.3 and +107.7 ps in channels 0
+to 3. It was stopped before its detailed route. Commit 35455bc places the
+new gates before the repair. A development run of it gave 27 repair
+buffers, 20 cells resized (19 of them taken spares) and 1,005 cells added
+with 2 moved. After the second legalization the changed endpoints read
++21.5 ps for setup and +31.1 ps for hold, and the loop +70.4, +86.7,
++96.3 and +109.6 ps, all at placement parasitics.
