@@ -190,3 +190,39 @@ buffers, 20 cells resized (19 of them taken spares) and 1,005 cells added
 with 2 moved. After the second legalization the changed endpoints read
 +21.5 ps for setup and +31.1 ps for hold, and the loop +70.4, +86.7,
 +96.3 and +109.6 ps, all at placement parasitics.
+
+eco_rel3b: the stage with the patch placed first
+------------------------------------------------
+
+``make signoff-eco ECO_ROUTE_SCOPE=region NUM_THREADS=8 ROUTE_THREADS=14
+SIGNOFF_JOBS=11`` in the rel3 clone at 35455bc, on route_rel3_d20's final
+database, alone on the machine from 17:26 UTC. From the stage log:
+
+- 1,131 gates of the patch (975 new, 156 on spares, 3 new flops), 265 dead
+  cells removed; first placement at 78 s;
+- 129 patch cells to SLVT, 20 cells resized (19 of them taken spares),
+  27 repair buffers, no hold buffer;
+- changed endpoints +22.1 ps setup and +31.1 ps hold after the repair, and
+  +21.5 and +31.1 ps after the second legalization; scheduler loop at SS
+  +70.4, +86.7, +96.3 and +109.6 ps in channels 0 to 3; all at placement
+  parasitics;
+- 1,005 cells added and 2 moved (over the specification's 400); the 3 new
+  registers join ``clknet_leaf_75_clk_regs`` through ``eco_clock_join_0``;
+- global route of the touched nets 71,578 um, done at 539 s. The worst
+  10 um square holds 560 added-cell pins and 3,013 cell pins in all (read
+  by the same script);
+- region route: 2,601 clock nets kept as FIXED; the region within 5 um of
+  1,161 added and taken cells is 4,579 um2; 16,599 nets lost their wires
+  and 64,093 kept theirs.
+
+Detailed route, violations after each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - eco_rel3b
+     - eco_rel3 (legalization alone)
+   * - iteration 0
+     - 27,441 (1,840 s)
+     - 35,283 (1,907 s)
