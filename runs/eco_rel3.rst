@@ -226,3 +226,53 @@ Detailed route, violations after each step:
    * - iteration 0
      - 27,441 (1,840 s)
      - 35,283 (1,907 s)
+   * - iteration 1
+     - 3,810 (2,166 s)
+     - 9,784 (2,075 s)
+   * - iteration 3
+     - 1,029 (848 s)
+     - 8,199 at 70% when the session ended
+   * - iterations 4 to 8
+     - 563, 227, 104, 26, 3 (310, 204, 166, 139, 119 s)
+     -
+   * - iterations 9 to 13
+     - 3, 2, 1, 1, 0 (73, 62, 27, 23, 74 s)
+     -
+
+The route ended with 0 violations after 6,261 s (1 h 44 min) in one
+attempt, with no DRT-1231. After iteration 1 the worst 10 um square held
+291 violations (eco_rel3: 1,549). The base's own route (route_rel3_d20)
+took 13,303 s. This is the first routed database of the ECO.
+
+Clock wiring and tree, ECO database (before its sign-off run):
+
+- ``scripts/clock_wire_check.py`` in the stage and again on the final
+  database: PASS, 2,600 clock nets wired as in the base, and 1
+  (``clknet_leaf_75_clk_regs``) keeping its base wiring with the 3 new
+  registers.
+- ``make check-clock`` on the ECO's final database: PASS, 14,278 sinks;
+  insertion 340.4 ps and skew 77.2 ps at SS, 221.8 and 57.0 ps at FF,
+  263.8 and 64.1 ps at TT (base route_rel3_d20: 340.2 and 77.4 ps at SS).
+
+End of the stage (eco/eco_finish.tcl, ``build/kigoma_eco/reports/eco.txt``),
+wires extracted with the kit's rules:
+
+- before the swaps: setup -88.3 ps at SS, hold +2.3 ps at FF and SS;
+- after 54 data and 15 driver swaps to SLVT: setup -47.9 ps (TNS
+  -810.9 ps) at SS, hold +2.3 ps; 214 pins over their slew limit, none
+  over their capacitance limit;
+- scheduler loop at SS: +8.5, +48.9, -3.0 and +58.3 ps in channels 0 to 3;
+- 1,005 cells added and 2 moved, over the specification's 400.
+
+The worst setup path runs from ``g_channel[2]...u_window.bank[7]_reg``
+to ``g_channel[2]...u_refresh_timer.refresh_issue_reg`` through the base's
+hit logic, two taken spares and two new cells; the register's QN drives
+19.0 fF at a slew of 210.3 ps. The slew misses were read by a script run
+by hand on the final database with the routed parasitics: 214 pins on 13
+nets, all driven by patch cells. Three are the new threshold registers'
+outputs, which reach all four channels (slews up to 563.9 ps against the
+320 ps limit). Ten are taken spares of size x1 that drive 19 or 20 new
+cells each (up to 57 ps over). The stage's repair works on setup slack at
+placement parasitics, and nothing in it repairs slew or long nets, so the
+gap from placement parasitics (+21.5 ps) to the routed wires (-88.3 ps)
+is not repaired before the route.
