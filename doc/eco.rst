@@ -669,7 +669,7 @@ The clock wires stay fixed obstacles throughout.
 Routing the whole block again
 -----------------------------
 
-Since 31fb8fc the stage routes the whole block again by default
+From 31fb8fc to 35455bc the stage routed the whole block again by default
 (``ECO_ROUTE_SCOPE = all``; ``touched`` keeps the route above). Every
 signal net loses its wires and keeps its guide. The untouched nets keep
 the guides of the base's global route, and the touched nets have the
@@ -681,7 +681,10 @@ does from its global route. The reasons, each read from a run or a file:
   routed database by a script run by hand, the 20 um squares that hold most
   added cells go from 52-60% to 57-66% of their area in cells. The densest
   squares of the base, which route clean, hold 60-62%. Spreading the new
-  cells would change a few points in six squares.
+  cells would change a few points in six squares. This reading was wrong:
+  counted in 10 um squares and by cell pins, eco_rel3's patch left one
+  square with 3,439 pins against at most 2,800 of the base's, and the
+  violations lay there (section Placing the patch).
 - The incremental mode treats the two kinds of nets differently. Its first
   iterations route only the nets without wires, against the base's wires
   as they stand. This was read in the router's worker set-up in the
@@ -770,18 +773,32 @@ violations in 41 s. On this block (eco_rel3, ``runs/eco_rel3.rst``) the
 region of 1,180 added and taken cells is 3,961 um2, 14.7% of the die, and
 14,744 signal nets lose their wires against 80,707 in the whole-block
 route. The router's iteration 0 still builds a worker on every clip, and
-the first start was killed for memory beside the base's sign-off run, so
-the scope has no finished route on this block yet, and the default stays
-``all``.
+the first start was killed for memory beside the base's sign-off run. A
+restart alone left 9,784 violations after iteration 1, most of them where
+the legalizer had packed the patch.
+
+With the patch placed first and padded (eco_rel3b at 35455bc), the region
+of 1,161 added and taken cells was 4,579 um2, and 16,599 nets lost their
+wires. The route left 27,441, 3,810 and 1,029 violations after iterations
+0, 1 and 3 and ended at 0 after 13 steps in 6,261 s at 14 threads, against
+13,303 s for the base's own route. The region scope is the default since
+then.
 
 What has run
 ------------
 
-The clock-preserving route and the join nets have run on a small example
-and on this block's clock-tree database, not yet on a routed database of
-this block (``runs/eco_clock_tree.rst``).
+The clock-preserving route and the join nets have run on a small example,
+on this block's clock-tree database (``runs/eco_clock_tree.rst``) and on
+the routed base in eco_rel3b (``runs/eco_rel3.rst``). There the clock
+wiring check passed on the ECO's final database (2,600 clock nets wired as
+in the base, one leaf keeping its wiring with the 3 new registers), and
+``make check-clock`` gave 340.4 ps of insertion and 77.2 ps of skew at SS.
 
-Not yet checked are timing with routed wires, the end of the ECO's detailed
-route, and the protocol model of the scheduler pipeline, which has no
-postponement. The scan stitching of the new flops was checked on the
+The routed timing of eco_rel3b misses: -47.9 ps of setup at SS after the
+stage's Vt swaps, and 214 pins over their slew limit on 13 nets driven by
+patch cells (the 3 new registers, whose outputs reach all four channels,
+and 10 taken x1 spares that drive 19 or 20 cells each). The stage's repair
+works on setup slack at placement parasitics, and nothing in it repairs
+slew or long nets before the route. Not yet checked is the protocol model
+of the scheduler pipeline, which has no postponement. The scan stitching of the new flops was checked on the
 development database (``make check-scan``, 16 of 16 chains shifted).

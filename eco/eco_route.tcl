@@ -4,14 +4,15 @@
 # routes it in detail and writes objects/eco_routed.odb. ECO_ROUTE_SCOPE
 # chooses what is routed:
 #
-# - all (the default): every signal net loses its wires and keeps its
-#   global route guide, and the whole block is routed again from its
-#   guides, as the base's detailed route does from its global route.
+# - all: every signal net loses its wires and keeps its global route guide,
+#   and the whole block is routed again from its guides, as the base's
+#   detailed route does from its global route.
 # - touched: only the nets that the edits touched are routed, and the base's
 #   wires stay.
-# - region: the touched nets, and every signal net with a wire or via within
-#   ECO_ROUTE_MARGIN um of an added or taken cell, lose their wires and are
-#   routed on their guides; the rest of the block keeps the base's wires.
+# - region (the default): the touched nets, and every signal net with a
+#   wire or via within ECO_ROUTE_MARGIN um of an added or taken cell, lose
+#   their wires and are routed on their guides; the rest of the block keeps
+#   the base's wires.
 #
 # In every scope every net of the frozen clock tree keeps its base wires.
 # New registers reach their leaf through a join net (eco/eco_stage.tcl,
@@ -45,24 +46,22 @@
 # are all the signal nets, are ripped up and routed in every incremental
 # step, as in a rip-up-all one.
 #
-# WHY THE WHOLE BLOCK
+# WHY THE REGION
 # The touched-net route did not converge. In eco_pass12_8 (final_pass12_d20
 # at 13bce4c, 14 threads) the patch's 2,855 unrouted nets, routed among the
 # base's 83,307 wired ones, left 26,900 violations after iteration 0, and
 # the repair iterations removed about 5% each (7,018 after iteration 5,
-# 2 h 42 min of routing). Shorts and end-of-line keep-out areas made up most
-# of them, on every layer from M2 to M7. In its incremental mode the router's
-# first iterations route only the nets without wires, against the old wires
-# as they stand (its worker set-up in the OpenROAD sources, read); on an
-# unrouted block the same iterations rip up and route every net of a clip
-# together, and later repair needs far fewer iterations (route_pass12_d20:
-# 8,647 violations after iteration 2, 732 after iteration 3). Dense
-# placement does not explain the difference: in the 20 um
-# squares that hold most of the 1,015 added cells the cell area rises from
-# 52-60% to 57-66% of the square, against up to 61.7% in squares of the base
-# that routed clean (eco_grt.odb of eco_pass12_8, read by hand). The base
-# itself routes from its guides to no violation in 3 h 9 min at 14 threads
-# (route_pass12_d20), so the whole block is routed the same way here.
+# 2 h 42 min of routing). In its incremental mode the router's first
+# iterations route only the nets without wires, against the old wires as
+# they stand (its worker set-up in the OpenROAD sources, read). The
+# whole-block route costs about as long as the base's own, over three hours,
+# and eco_rel2's was stopped after three iterations (9,459 violations).
+# The region route on eco_rel3 left 9,784 violations after iteration 1,
+# most of them in the 10 um squares where the legalizer had packed the
+# patch (eco/eco_stage.tcl, FIRST PLACEMENT). With the patch placed first
+# and padded (eco_rel3b at 35455bc, 14 threads), the region route ended at
+# 0 violations after 13 steps in 6,261 s: 27,441, 3,810 and 1,029 after
+# iterations 0, 1 and 3.
 #
 # RETRIES
 # After DRT-1231 the route exits with 3, having added the named pins and

@@ -13,9 +13,9 @@ ECO_DETAILED_ROUTE ?= 1
 # all: every signal net is routed again on its guides; touched: only the
 # nets that the edits touched; region: the touched nets and every net with
 # wires within ECO_ROUTE_MARGIN um of an added or taken cell
-# (eco/eco_route.tcl says why all is the default). The clock tree keeps its
-# wires in every scope.
-ECO_ROUTE_SCOPE ?= all
+# (eco/eco_route.tcl says why region is the default). The clock tree keeps
+# its wires in every scope.
+ECO_ROUTE_SCOPE ?= region
 ECO_ROUTE_MARGIN ?= 5
 # Free sites on either side of each added cell in the ECO's legalization
 # (eco/eco_stage.tcl, PLACEMENT).
