@@ -394,7 +394,7 @@ Two ways out remain open:
   (by reasoning from the trial above; not synthesized).
 
 Both ways conflict with the locked outline, so the ECO's cell count stays
-a listed miss (``eco_cells`` in signoff/pending) rather than a change of
+a listed miss (``kigoma_eco:goals:eco_cells`` in signoff/pending) rather than a change of
 the base.
 
 Timing repair of the patch

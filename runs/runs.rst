@@ -67,6 +67,16 @@ standard-cell area without macros.
      - 0
      - see runs/eco_rel3.rst
      -
+   * - eco_rel3b
+     - 35455bc; base route_rel3_d20
+     - 20
+     - make signoff-eco ECO_ROUTE_SCOPE=region NUM_THREADS=8 ROUTE_THREADS=14 SIGNOFF_JOBS=11 in the rel3 clone: the new gates placed globally and legalized with 2 free sites a side before the repair; 129 patch cells to SLVT, 20 resized (19 taken spares), 27 buffers; changed endpoints +21.5 ps setup and +31.1 ps hold after placement (placement parasitics); 1,005 cells added and 2 moved (over 400); touched nets' global route 71,578 um; region of 4,579 um2, 16,599 nets routed again; detailed route to 0 violations in 6,261 s (27,441, 3,810 and 1,029 after iterations 0, 1 and 3); clock wiring check PASS (2,600 nets as in the base, 1 leaf with the 3 new registers); check-clock PASS, insertion 340.4 ps and skew 77.2 ps at SS; routed setup -88.3 ps before and -47.9 ps after 69 Vt swaps, 214 slew misses on 13 patch-driven nets; scan 16 of 16 chains, 0 of 668 outputs unknown after reset, SLVT 9.8% of 86,233; sign-off SIGNOFF FAIL with 24 checks passed, failed slack, electrical, routing (one M3 corner-spacing marker), goals (eco_cells 1,007) and record (runs/eco_rel3.rst, runs/signoff_eco_rel3b.txt)
+     - -47.9 (sign-off)
+     - -810.9
+     - +5.1 (sign-off)
+     - 0
+     - 0 (router); 1 corner-spacing marker (sign-off)
+     - 12,715
    * - route_rel3_d20
      - 9d55abc
      - 20

@@ -47,28 +47,36 @@ full scan.
   gives +1001.1 ps setup and +20.6 ps hold. On a placed database the shift
   session without the change clocked 4,779 of them.
 - **kigoma_eco (refresh postponement).** Its function checks pass on a
-  patched copy (`runs/eco_function.rst`). No ECO database exists, so it has
-  no layout figure and no sign-off verdict. The ECO stage adds 1,015 cells
-  on final_pass12_d20 against the limit of 400 (open as `eco_cells`). Its
-  route keeps every clock-tree net's wires fixed in every scope, and new
-  registers join their leaf through a net that is merged back after the
-  route. A wiring check holds the ECO database's clock tree against the
-  base's, and `make signoff-eco` runs it and `check-clock` before the
-  sign-off command (`doc/eco.rst`, Clock tree). That route has run only on a
-  small example outside this block and in two stopped runs on it. The
-  whole-block route with fixed clock wires (eco_rel2) went from 55,994 to
-  9,459 violations in its first three iterations, about 50 minutes each,
-  and was lost with its machine. A region scope
-  (`ECO_ROUTE_SCOPE=region`) takes the wires off only the 14,744 nets near
-  the patch (eco_rel3); its first start was killed for memory beside the
-  base's sign-off run (`runs/eco_rel3.rst`). The default scope stays
-  `all`.
-- **Release.** `make signoff` runs both levels. The ECO stage (over three
-  hours) starts from the routed base, whose detailed route takes about four,
-  and the two detailed routes (38 and about 40 GB) cannot run side by side
-  on a 47 GB build machine, nor can the ECO's route run beside the base's
-  sign-off run (eco_rel3). Base and ECO together do not fit one 8-hour
-  session on a replaced machine.
+  patched copy (`runs/eco_function.rst`). Its first routed database,
+  eco_rel3b (the rel3 clone at 35455bc, on route_rel3_d20), gives SIGNOFF
+  FAIL: 24 checks pass, and slack, electrical, routing, goals and record
+  fail (`runs/signoff_eco_rel3b.txt`, `runs/eco_rel3.rst`). Each failure
+  stands in `signoff/pending`.
+  - Held: the clock tree. The route keeps every clock net's wires fixed,
+    the 3 new registers join `clknet_leaf_75_clk_regs` through a net that
+    is merged back after the route, and the wiring check passes (2,600
+    clock nets wired as in the base). `make check-clock` gives 340.4 ps of
+    insertion and 77.2 ps of skew at SS; the base has 340.2 and 77.4 ps.
+    The sign-off command's frozen, drc, lvs and ir checks pass.
+  - Missed: setup by 47.9 ps at SS (24 endpoints), 214 pins over the slew
+    limit on 13 nets that patch cells drive, one M3 corner-spacing marker
+    between a signal net and a clock net, and 1,005 cells added and 2 moved
+    against 400. The stage repairs setup at placement parasitics only and
+    repairs no slew, and the patch's long nets read +21.5 ps there and
+    -88.3 ps once routed. A development run with slew repair on the
+    patch-driven nets cleared the 366 slew misses it found at placement
+    parasitics with 108 added cells (`runs/eco_rel3.rst`).
+  - The stage places the new gates before its repair, globally among the
+    held base cells and with two free sites a side (`doc/eco.rst`, Placing
+    the patch). The region route (`ECO_ROUTE_SCOPE=region`, now the
+    default) then reached 0 violations in 1 h 44 min at 14 threads. With
+    the legalizer alone the patch had packed up to 3,439 cell pins into a
+    10 um square, and no route scope converged.
+- **Release.** `make signoff` runs both levels. The base's detailed route
+  takes about four hours and the ECO stage about two (eco_rel3b: 7,015 s
+  to its outputs). The base's route (38 GB) and the ECO's (about 35 GB)
+  cannot run side by side on a 47 GB build machine, nor can the ECO's route
+  run beside the base's sign-off run (eco_rel3).
 
 ## Targets and results
 
@@ -95,24 +103,29 @@ rest on their typical-only models and are estimates.
 | scan | 16 chains, full scan | 16 chains shifted their patterns, 0 failures | `make check-scan`, final_pass12_d20, 25c4bc5/21216ab |
 | reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x`, final_pass12_d20, 25c4bc5/21216ab |
 | function | bench, coverage, mutants | pass; mutants pass on the default draw | signoff `mutants`, final_pass12_d20, 25c4bc5/21216ab |
-| ECO | at most 400 cells | 1,015 cells added by the ECO stage on final_pass12_d20 (975 new gates, 3 flops, 37 setup buffers; 156 gates on spares), none moved, because the base has no ungated entry match to reuse (open) | eco_pass12_6, `runs/pass12.rst`, c48ebd3 |
+| ECO | at most 400 cells | 1,005 cells added and 2 moved by the ECO stage on route_rel3_d20 (975 new gates, 3 flops, 27 repair buffers; 156 gates on spares), because the base has no ungated entry match to reuse (open) | eco_rel3b, `runs/eco_rel3.rst`, 35455bc |
 
-The refresh-postponement revision (kigoma_eco) has no database yet: every
-figure that needs its layout is still to come, and none of the base's
-layout figures stands for it.
+The refresh-postponement revision (kigoma_eco) has one routed database,
+eco_rel3b (rel3 clone at 35455bc, on route_rel3_d20). It is not signed off;
+its figures below come from that run's sign-off run and own checks. Figures
+through the register-file macros are estimates.
 
 | target | specification | measured on kigoma_eco | run, commit |
 |---|---|---|---|
 | function at thresholds 0, 1 and 7 | bench, long-run refresh count, issue rate and idle latency in both settings | 33 of 33 runs pass (11 cases at each threshold); issue rate 4.000 and idle latency 7 on the bench's draw; threshold 0 equal to the base at the pins cycle for cycle | `make eco-bench eco-compare`, `runs/eco_function.rst`, a4be146; again at 573887e |
 | issue rate over 64 draws at thresholds 0, 1 and 7 | at least 4.0 per cycle | least 3.9941, 3.9977 and 3.9985; 3, 1 and 4 draws below 4.0 (open) | `make bench-draws`, 573887e |
 | mutants on the patched copy | every mutant caught | 30 of 30 | `make eco-function`, `runs/eco_function.rst`, a4be146 |
-| ECO size | at most 400 cells added or moved | 1,015 added, 0 moved (open) | eco_pass12_6, c48ebd3 |
-| setup on the changed endpoints | slack not negative | +11.8 ps at SS at placement parasitics after the stage's repair; not measured on routed wires | eco_pass12_6, c48ebd3 |
-| scheduler loop | one cycle | +70.1 ps at SS at placement parasitics (channel 2), against +85.1 ps for the base at the same estimate; not measured on routed wires | eco13_d6, 4c99308 |
-| setup, hold, slew, load, DRC, LVS, IR, power | as the base | not measured: no ECO database | none |
-| clock insertion and skew | at most 350 ps; within 80 ps | not measured: no ECO database | none |
-| SLVT share | at most 32% of cells | not measured: no ECO database | none |
-| scan, reset | as the base | not measured on an ECO database (the three threshold flops joined chain 12 on route_d20's development database, 16 of 16 chains shifted) | `runs/eco_stage_dev.rst` |
+| ECO size | at most 400 cells added or moved | 1,005 added, 2 moved (open) | eco_rel3b, 35455bc |
+| setup at SS, 1111 ps | slack not negative | -47.9 ps in `func` (`g_channel[2]...u_window.bank[7]_reg` to `u_refresh_timer.refresh_issue_reg`; 24 endpoints, -810.9 ps in all) (open); `shift` +1001.1 ps | signoff `slack`, eco_rel3b, 35455bc |
+| hold | slack not negative at every corner | +5.1 ps at FF, +12.0 ps at TT, +22.6 ps at SS | signoff `slack`, eco_rel3b, 35455bc |
+| slew and load | the kit's limits | 214 pins over the slew limit at SS on 13 patch-driven nets, worst 0.564 ns against 0.32 ns (open); no load over its limit | signoff `electrical`, eco_rel3b, 35455bc |
+| scheduler loop | one cycle | +8.5, +48.9, -3.0 and +58.3 ps at SS in channels 0 to 3 on the routed wires after the stage's swaps | `build/kigoma_eco/reports/eco.txt`, eco_rel3b, 35455bc |
+| clock insertion and skew | at most 350 ps; within 80 ps | 340.4 ps and 77.2 ps at SS, 263.8 and 64.1 ps at TT, 221.8 and 57.0 ps at FF, over 14,278 sinks | `make check-clock`, eco_rel3b, 35455bc |
+| frozen clock tree | the base's tree, wires included | 2,600 clock nets wired as in the base, one leaf keeping its wiring with the 3 new registers; signoff `frozen` passes | `scripts/clock_wire_check.py`, signoff `frozen`, eco_rel3b, 35455bc |
+| routing layers, DRC and LVS | clean | router 0 violations; sign-off `routing` finds one M3 corner-spacing marker against a clock net (open); drc 0 on the default draw; lvs 0 shorts, 0 opens | signoff `routing`, `drc`, `lvs`, eco_rel3b, 35455bc |
+| static IR drop, power | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; 77.9 mW on the bench's workload; estimates | signoff `ir`, `power`, eco_rel3b, 35455bc |
+| SLVT share | at most 32% of cells | 9.8% of 86,233 cells | `make check-vt`, eco_rel3b, 35455bc |
+| scan, reset | as the base | 16 of 16 chains shifted, 0 failures; 0 of 668 output bits unknown after reset | `make check-scan`, `make check-reset-x`, eco_rel3b, 35455bc |
 
 Open items stand in `signoff/pending`.
 
