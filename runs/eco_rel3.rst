@@ -276,3 +276,54 @@ cells each (up to 57 ps over). The stage's repair works on setup slack at
 placement parasitics, and nothing in it repairs slew or long nets, so the
 gap from placement parasitics (+21.5 ps) to the routed wires (-88.3 ps)
 is not repaired before the route.
+
+Sign-off run of eco_rel3b
+-------------------------
+
+``make signoff-eco`` then ran the views, the clock wiring check on the final
+database, ``check-clock``, the sign-off command (11 jobs), the view reports
+and the own checks (``runs/signoff_eco_rel3b.txt``):
+
+- SIGNOFF FAIL, 24 checks passed; failed: slack (setup -47.9 ps at SS, 24
+  of 29,676 endpoints, -810.9 ps in all), electrical (214 pins over the
+  slew limit at SS, 19 at TT, 3 at FF), routing (one M3 corner-spacing
+  marker between ``_066126_`` and ``clknet_3_0__leaf__070353_`` at 70.659,
+  40.022 um, where the router had reported none), goals (eco_cells 1,007)
+  and record (no ``--record`` run);
+- passed among others: frozen (clock tree, pins, outline), drc, lvs, ir
+  (1.81% on VDD, 2.55% on VSS, estimate), power (77.9 mW, estimate), hold
+  (+5.1 ps at FF, +12.0 ps at TT, +22.6 ps at SS), equiv, gatesim, bench;
+- view reports: 14,278 of 14,278 register and macro clock pins clocked and
+  no unconstrained endpoint in each mode and corner;
+- own checks: scan 16 of 16 chains shifted, 0 failures; 0 of 668 output
+  bits unknown after reset; SLVT 9.8% of 86,233 cells;
+- ``make signoff-eco`` ended with status 1 ("added and moved 1007 of at
+  most 400, over the limit").
+
+The five failures now stand in signoff/pending under ``kigoma_eco`` keys.
+A run of the sign-off command with ``--only goals,slack,electrical`` on
+the same database afterwards showed slack and electrical as OPEN against
+those rows.
+
+Slew repair trial (development, after the sign-off run)
+-------------------------------------------------------
+
+A development copy of eco/eco_stage.tcl at 5ea850e, run by hand on the
+same inputs (14 threads, outside the build), added before the setup repair
+a ``repair_design -slew_margin 20 -cap_margin 20`` in which every net not
+driven by a patch cell, and every clock net, was held with dont_touch:
+
+- at placement parasitics, before it: 366 pins over their slew limit, none
+  over capacitance; after it: none, with 108 added cells;
+- with the base's cells held, as in the stage, ``repair_design`` stopped
+  with RSZ-3006 on a base net whose loads were held; the held nets avoid
+  that. ``repair_timing`` with held cells but free base nets stopped the
+  same way (net ``_007310_``), so the setup repair in this trial also held
+  the base's nets, and could then reach only -12.6 ps on the changed
+  endpoints (48 cells resized, 18 of them spares; 115 buffers in all);
+- 1,093 cells added and 6 moved;
+- after the global route, at global-route parasitics: changed endpoints
+  -22.0 ps setup and +59.0 ps hold, no slew miss; scheduler loop +86.8,
+  +17.5, +108.3 and +166.0 ps in channels 0 to 3.
+
+The trial was not routed in detail.
