@@ -327,3 +327,17 @@ driven by a patch cell, and every clock net, was held with dont_touch:
   +17.5, +108.3 and +166.0 ps in channels 0 to 3.
 
 The trial was not routed in detail.
+
+A second development copy went on from that global route to a setup repair
+at global-route parasitics (``estimate_parasitics -global_routing``, then
+``repair_timing`` with the same holds). The repair stopped at once with
+EST-0104 ("inconsistent parasitics state"): the global route of the stage
+is not incremental (eco/eco_stage.tcl, ROUTING, says why), and the repair
+needs one to rebuild the parasitics of the nets it changes. No figure came
+from it.
+
+Next step for the ECO's timing: a slew repair of the patch-driven nets in
+the stage, and a setup repair that either reaches the base's nets without
+RSZ-3006 or runs on parasitics nearer the routed ones; then one run of the
+stage and its sign-off. The placement, the region route and the clock
+handling of eco_rel3b stay as they are.
