@@ -118,7 +118,7 @@ signoff-eco:
 	    RESET_NETLIST=$(ECO_FINAL)/6_final.v VT_DESIGN=$(ECO_FINAL)/6_final.odb || status=1; \
 	done; \
 	if grep -q "over the limit" $(ECO_FINAL)/reports/eco.txt; then \
-	  echo "signoff-eco: $$(grep '^added and moved' $(ECO_FINAL)/reports/eco.txt)"; status=1; \
+	  echo "signoff-eco: $$(grep '^added, moved and resized' $(ECO_FINAL)/reports/eco.txt)"; status=1; \
 	fi; \
 	wait $$whole || status=1; \
 	cat build/signoff_kigoma_eco.log; \

@@ -249,13 +249,18 @@ puts $summary "input $::env(ECO_BASE)"
 puts $summary "patched netlist $::env(ECO_PATCHED)"
 puts $summary "cells added [llength $added_names]"
 puts $summary "cells moved $moved"
-puts $summary "added and moved [expr {[llength $added_names] + $moved}] of at most $::env(ECO_CELL_LIMIT)[expr {$over_limit ? ", over the limit" : ""}]"
+puts $summary "base cells resized in place $resized_in_place"
+puts $summary "added, moved and resized [expr {[llength $added_names] + $moved + $resized_in_place}] of at most $::env(ECO_CELL_LIMIT)[expr {$over_limit ? ", over the limit" : ""}]"
 puts $summary "spares used [llength $spares_used_names]"
 puts $summary "new flops $new_flop_count"
 puts $summary "hold buffers $hold_buffers"
 puts $summary "cells swapped to SLVT $swapped"
 puts $summary "cells of the patch resized $resized, taken spares among them $resized_spare_count"
+lassign $slew_repair slew_before cap_before slew_after cap_after
+puts $summary "slew repair of the patch-driven nets, placement parasitics: $slew_before pins over their slew limit and $cap_before over their capacitance limit before, $slew_after and $cap_after after"
+puts $summary "buffers inserted by the slew repair $design_buffers"
 puts $summary "buffers inserted by the setup repair $repair_buffers"
+puts $summary "base cells on the changed paths free for the repair $base_path_cells, resized [llength $base_upsized_names], swapped to another Vt $base_vt_swapped"
 puts $summary "changed endpoints after repair, placement parasitics: setup $changed_setup ps at $setup_corner, hold $changed_hold ps at $hold_corner"
 foreach line $loop_lines {
   puts $summary "$line at $setup_corner after repair, placement parasitics"

@@ -253,7 +253,7 @@ if {$scope eq "all"} {
 # The patch's region and the nets that lose their wires there
 # (clear_region_wires, eco/eco_common.tcl).
 if {$scope eq "region"} {
-  set region_cells [concat $added_names $spares_used_names]
+  set region_cells [concat $added_names $spares_used_names $base_upsized_names]
   lassign [clear_region_wires $block $clock_names $region_cells $::env(ECO_ROUTE_MARGIN)] area cleared kept
   puts "eco route: region of $area um2 within $::env(ECO_ROUTE_MARGIN) um of [llength $region_cells]\
     patch cells; $cleared nets lose their wires and are routed on their guides, $kept keep theirs"

@@ -22,6 +22,13 @@ ECO_ROUTE_MARGIN ?= 5
 ECO_PLACEMENT_PADDING ?= 2
 # Target density of the added cells' global placement, or none.
 ECO_PLACEMENT_DENSITY ?= 0.68
+# Scales of the kit's signal wire RC for the stage's placement estimates
+# (eco/eco_stage.tcl, WIRE ESTIMATES).
+ECO_WIRE_CAP_SCALE ?= 1.25
+ECO_WIRE_RES_SCALE ?= 1.0
+# Setup margin of the stage's repairs, in ps (eco/eco_stage.tcl, REPAIR OF
+# THE PATCH).
+ECO_SETUP_MARGIN ?= 20
 
 .PHONY: eco eco-synth
 
@@ -30,7 +37,8 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 
 eco_SETTINGS = NUM_THREADS=$(ECO_STAGE_THREADS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
   ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) \
-  ECO_PLACEMENT_PADDING=$(ECO_PLACEMENT_PADDING) ECO_PLACEMENT_DENSITY=$(ECO_PLACEMENT_DENSITY)
+  ECO_PLACEMENT_PADDING=$(ECO_PLACEMENT_PADDING) ECO_PLACEMENT_DENSITY=$(ECO_PLACEMENT_DENSITY) \
+  ECO_WIRE_CAP_SCALE=$(ECO_WIRE_CAP_SCALE) ECO_WIRE_RES_SCALE=$(ECO_WIRE_RES_SCALE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 eco_INPUTS = $(ECO_BASE) $(ECO_BUILD)/1_synth.v eco/eco_run.sh eco/eco_stage.tcl eco/eco_common.tcl eco/eco_route.tcl \
   eco/eco_finish.tcl eco/eco_patch.py eco/eco_netlist.py scripts/loop_paths.tcl scripts/clock_wires.tcl \
   scripts/clock_wire_check.py eco/eco_check.py flow/settings.tcl \
@@ -53,7 +61,8 @@ $(ECO_STAGE_BUILD)/6_final.def $(ECO_STAGE_BUILD)/6_final.v: $(ECO_STAGE_BUILD)/
 $(ECO_STAGE_BUILD)/6_final.odb: $(ECO_STAGE_STAMPS)/eco.hash
 	export SDC_FILES="$(TREE_SDC_FILES)" ECO_BUILD=$(ECO_STAGE_BUILD) \
 	  ECO_BASE=$(ECO_BASE) ECO_PATCHED=$(ECO_BUILD)/1_synth.v ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) \
-	  ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_PLACEMENT_PADDING=$(ECO_PLACEMENT_PADDING) ECO_PLACEMENT_DENSITY=$(ECO_PLACEMENT_DENSITY) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) NUM_THREADS=$(ECO_STAGE_THREADS) OPENROAD_EXE=$(OPENROAD) YOSYS=$(YOSYS); \
+	  ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_PLACEMENT_PADDING=$(ECO_PLACEMENT_PADDING) ECO_PLACEMENT_DENSITY=$(ECO_PLACEMENT_DENSITY) \
+	  ECO_WIRE_CAP_SCALE=$(ECO_WIRE_CAP_SCALE) ECO_WIRE_RES_SCALE=$(ECO_WIRE_RES_SCALE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) NUM_THREADS=$(ECO_STAGE_THREADS) OPENROAD_EXE=$(OPENROAD) YOSYS=$(YOSYS); \
 	  bash eco/eco_run.sh
 
 # GDS

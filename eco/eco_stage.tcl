@@ -20,6 +20,39 @@ read_flow_sdc
 set_kit_rc
 set_kit_padding
 set block [ord::get_db_block]
+
+# WIRE ESTIMATES
+# The stage times its edits at placement parasitics, with the kit's signal
+# wire RC scaled by ECO_WIRE_CAP_SCALE and ECO_WIRE_RES_SCALE. With the
+# kit's values as they stand, eco_rel3b's routed stage database read 67.4
+# ps better at placement parasitics than on its routed extraction, on
+# average over 68 changed endpoints (69.9 ps rms), and 61.3 ps better over
+# the block's endpoints within 150 ps of zero (65.1 ps rms): the estimate
+# gave the output net of channel 2's bank[7]_reg 8.9 fF where the routed
+# wire has 19.0. eco_rel3b's repair, which aimed at +20 ps, thus left
+# -88.3 ps on the routed wires. Capacitance times 1.25 brought the average
+# error to -11.0 ps on the changed endpoints and +1.2 ps on the others
+# (24.2 and 20.8 ps rms), the least of the 15 pairs of scales tried
+# (scripts/wire_rc_calibration.tcl, runs/wire_rc_calibration_eco_rel3b.txt;
+# runs/eco_rel3.rst, Second ECO stage).
+proc set_eco_wire_rc {} {
+  set in [open $::platform_dir/setRC.tcl]
+  set text [read $in]
+  close $in
+  if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> res cap]} {
+    error "$::platform_dir/setRC.tcl sets no signal wire RC"
+  }
+  foreach name {ECO_WIRE_CAP_SCALE ECO_WIRE_RES_SCALE} {
+    if {![string is double -strict $::env($name)] || $::env($name) <= 0} {
+      error "$name is '$::env($name)', not a positive scale"
+    }
+  }
+  set_wire_rc -signal -resistance [expr {$res * $::env(ECO_WIRE_RES_SCALE)}] \
+    -capacitance [expr {$cap * $::env(ECO_WIRE_CAP_SCALE)}]
+  puts "eco: signal wire estimates at [expr {$res * $::env(ECO_WIRE_RES_SCALE)}] kohm/um and\
+    [expr {$cap * $::env(ECO_WIRE_CAP_SCALE)}] fF/um"
+}
+set_eco_wire_rc
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -221,8 +254,15 @@ foreach pair $new_flops {
 
 # FIRST PLACEMENT
 # The new gates are placed before the repair, so that the repair times them
-# where they will stand. Every cell of the base, taken spares included, is
-# locked meanwhile.
+# where they will stand. Every cell of the base is locked meanwhile, except
+# the taken spares, which are placed with the new gates: left where they
+# stood, spares of one channel's cluster served another channel's logic,
+# and in a development copy at calibrated estimates the patch's single-load
+# nets between them carried 12 to 16 fF. Placed with the new gates, the
+# copy needed 15 SLVT swaps in place of 166 before its repairs, and 26
+# slew misses in place of 564 went to its slew repair (runs/eco_rel3.rst,
+# Second ECO stage). A taken spare that moves counts as moved, as a new
+# gate counts as added.
 #
 # Each new cell keeps ECO_PLACEMENT_PADDING free sites on either side.
 # Without padding the legalizer packed the patch into every gap beside its
@@ -254,14 +294,19 @@ if {![string is integer -strict $pad] || $pad < 0} {
   error "ECO_PLACEMENT_PADDING is '$pad', not a count of sites"
 }
 set density $::env(ECO_PLACEMENT_DENSITY)
+set taken {}
+foreach inst $spares_used {
+  dict set taken [$inst getName] 1
+}
 set first_locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]] &&
+      ![dict exists $taken [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend first_locked $inst
   }
 }
-foreach inst $new_cells {
+foreach inst [concat $new_cells $spares_used] {
   dpl::set_padding_inst $inst $pad $pad
 }
 if {$density ne "none"} {
@@ -326,32 +371,84 @@ for {set round 0} {$round < 5} {incr round} {
 }
 puts "eco: $swapped cells of the patch swapped to SLVT for setup"
 
+proc changed_slack {delay corner} {
+  set ends [find_timing_paths -path_delay $delay -to [changed_pins] -scenes $corner -group_path_count 1 \
+    -endpoint_path_count 1]
+  return [expr {[llength $ends] ? [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
+}
+
 # REPAIR OF THE PATCH
 # The SLVT twins alone left the changed endpoints at -102.5 ps at placement
 # parasitics on final_pass12_d20 (eco_pass12_3): the patch's paths run
 # through x1 gates that drive up to 20 loads, taken spares among them.
-# repair_timing may then resize the patch's cells, new and taken spares, and
-# buffer the nets they drive; every other cell is held with dont_touch for
-# it, and it may neither clone, swap pins nor remove buffers. On that base,
-# resizing alone reached -17.2 ps (development run eco13_d2), and with
-# buffers +0.4 ps at 23 buffers (eco13_d3), so buffers are allowed, and the
-# repair aims 20 ps above zero for the routed wires. The buffers count as
-# added cells. A resized cell is placed again by the legalization below, and
-# a taken spare that moves there counts as moved.
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $patch_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
+# On eco_rel3b's routed wires 214 pins on 13 patch-driven nets were over
+# the slew limit, so a slew and capacitance repair of the patch-driven
+# nets comes first, then the setup repair.
+#
+# Both repairs may change only the nets that a patch cell drives, new
+# cells, taken spares and the first repair's buffers: every other net, and
+# every clock net, is held with dont_touch. The slew repair leaves the
+# cells free, since it reconnects a held net's loads to its buffers, and
+# with the base's cells held it stopped with RSZ-3006 on a base net whose
+# loads were held (development copy after eco_rel3b); on nets that only
+# the patch drives it can only resize their patch drivers and buffer them.
+# repair_timing may then resize the patch's cells and buffer the nets they
+# drive, with every other cell held; it may neither clone, swap pins nor
+# remove buffers. On final_pass12_d20, resizing alone reached -17.2 ps
+# (development run eco13_d2), and with buffers +0.4 ps at 23 buffers
+# (eco13_d3), so buffers are allowed. The repairs aim ECO_SETUP_MARGIN ps
+# above zero at the calibrated estimates (WIRE ESTIMATES), for the spread
+# of the routed wires about them. Every buffer counts as an added cell. A
+# resized cell is placed again by the legalization below.
+proc is_patch_cell {inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $::original $name] || [dict exists $::patch_cells $name]}]
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set patch_driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_patch_cell [$iterm getInst]]} {
+      set patch_driven 1
+      break
+    }
+  }
+  if {!$patch_driven || [dict exists $clock_names [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 set patch [concat $new_cells $spares_used]
 set masters_before [lmap inst $patch {[$inst getMaster] getName}]
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin 20 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp \
-  -max_iterations 300
-foreach inst $held {
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+set design_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set slew_after [sta::max_slew_violation_count]
+set cap_after [sta::max_capacitance_violation_count]
+puts "eco: slew repair of the patch-driven nets: $slew_before pins over their slew limit and $cap_before over\
+  their capacitance limit before, $slew_after and $cap_after after, $design_buffers buffers inserted"
+
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![is_patch_cell $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+  -skip_last_gasp -max_iterations 300
+foreach inst $held_cells {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 set resized 0
 set resized_spares {}
@@ -365,8 +462,97 @@ foreach inst $patch before $masters_before {
 }
 estimate_parasitics -placement
 set repair_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-puts "eco: $resized cells of the patch resized for setup, [dict size $resized_spares] of them taken spares;\
-  $repair_buffers buffers inserted"
+puts "eco: $resized cells of the patch resized, [dict size $resized_spares] of them taken spares;\
+  $repair_buffers buffers inserted by the setup repair"
+
+# BASE CELLS ON THE CHANGED PATHS
+# The changed endpoints' paths start in the base's logic: in a development
+# copy with the spares left where they stood, the base's gates ahead of
+# the patch took 1,245 of the 1,322 ps that the worst path may take. The
+# base's combinational cells on the paths into changed endpoints under
+# ECO_SETUP_MARGIN ps may therefore be resized too, in two rounds of
+# repair_timing that neither buffers nor clones, with every other cell
+# held. In that copy one such round took the changed endpoints from -93.6
+# to -65.6 ps at the calibrated estimates. In a copy of this stage
+# (trial_g; runs/eco_rel3.rst, Second ECO stage) the two rounds freed 67
+# base cells, resized 7 and swapped 4 to another Vt, and the changed
+# endpoints reached +20.9 ps.
+# A base cell that changes its footprint loses its nets' wires, may move
+# in the legalization below, and counts as changed; a Vt twin shares
+# footprint and pins and keeps them.
+proc base_path_cells {} {
+  set cells {}
+  foreach end [find_timing_paths -path_delay max -to [changed_pins] -scenes $::setup_corner -group_path_count 1000 \
+      -endpoint_path_count 10 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[is_patch_cell $inst] || [$inst isDoNotTouch] || [$master isSequential] || [$master getType] ne "CORE" ||
+          [dict exists $::clock_cell_names [$inst getName]]} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_[A-Z]+$} $master_name {}]
+}
+set clock_cell_names {}
+foreach net [clock_tree_nets $block $clock_port] {
+  foreach iterm [$net getITerms] {
+    dict set clock_cell_names [[$iterm getInst] getName] 1
+  }
+}
+set base_masters {}
+for {set round 0} {$round < 2} {incr round} {
+  set cells [base_path_cells]
+  if {[llength $cells] == 0} {
+    break
+  }
+  set free {}
+  foreach inst $cells {
+    dict set free [$inst getName] 1
+    if {![dict exists $base_masters [$inst getName]]} {
+      dict set base_masters [$inst getName] [list $inst [[$inst getMaster] getName]]
+    }
+  }
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {![is_patch_cell $inst] && ![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_last_gasp -max_iterations 300
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  puts "eco: base path round $round: [llength $cells] base cells free, changed endpoints\
+    [changed_slack max $setup_corner] ps"
+}
+set base_upsized {}
+set base_vt_swapped 0
+dict for {name pair} $base_masters {
+  lassign $pair inst before
+  set after [[$inst getMaster] getName]
+  if {$after eq $before} {
+    continue
+  }
+  if {[footprint $after] eq [footprint $before]} {
+    incr base_vt_swapped
+  } else {
+    dict set base_upsized $name $inst
+  }
+}
+estimate_parasitics -placement
+puts "eco: [dict size $base_masters] base cells on the changed paths free, [dict size $base_upsized] resized,\
+  $base_vt_swapped swapped to another Vt"
 
 set hold_buffers 0
 for {set round 0} {$round < 3} {incr round} {
@@ -388,11 +574,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $hold_buffers hold buffers"
 
-proc changed_slack {delay corner} {
-  set ends [find_timing_paths -path_delay $delay -to [changed_pins] -scenes $corner -group_path_count 1 \
-    -endpoint_path_count 1]
-  return [expr {[llength $ends] ? [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
-}
 set changed_setup [changed_slack max $setup_corner]
 set changed_hold [changed_slack min $hold_corner]
 puts "eco: changed endpoints at placement parasitics: setup $changed_setup ps, hold $changed_hold ps"
@@ -415,17 +596,20 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $added] cells added, [llength $spares_used] spares used"
 
 # PLACEMENT
-# Only added cells and resized spares may move: every other placed cell is
-# locked around the legalization and released after it. The new gates
-# already stand where the first placement put them, so this legalization
-# places the repair's buffers and resized cells, with the same padding.
-foreach inst $added {
+# Only added cells, taken spares and resized base cells may move: every
+# other placed cell is locked around the legalization and released after
+# it. The new gates and taken spares already stand where the first
+# placement put them, so this legalization places the repairs' buffers and
+# resized cells, with the same padding for the patch; a resized base cell
+# keeps the base's padding of none.
+foreach inst [concat $added $spares_used] {
   dpl::set_padding_inst $inst $pad $pad
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]] &&
-      ![dict exists $resized_spares [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original $name] && ![dict exists $taken $name] &&
+      ![dict exists $base_upsized $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -438,7 +622,7 @@ foreach inst $locked {
 # Cells placed before the flow padded every cell would fail a padded check,
 # so the check runs without padding, as in the final stage.
 set_placement_padding -global -left 0 -right 0
-foreach inst $added {
+foreach inst [concat $added $spares_used] {
   dpl::set_padding_inst $inst 0 0
 }
 check_placement -verbose
@@ -449,7 +633,14 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-set total [expr {[llength $added] + $moved}]
+# A base cell resized where it stood counts as changed too.
+set resized_in_place 0
+dict for {name inst} $base_upsized {
+  if {[lindex [dict get $original $name] 0] eq [$inst getLocation]} {
+    incr resized_in_place
+  }
+}
+set total [expr {[llength $added] + $moved + $resized_in_place}]
 # The legalization moves the repair's buffers and resized cells, so the
 # changed endpoints and the loop are timed again.
 estimate_parasitics -placement
@@ -467,14 +658,15 @@ elapsed placement
 # sign-off command's eco_cells goal fails on the same count.
 set over_limit [expr {$total > $::env(ECO_CELL_LIMIT)}]
 if {$over_limit} {
-  puts "eco: the change adds [llength $added] and moves $moved cells, over the limit of $::env(ECO_CELL_LIMIT)"
+  puts "eco: the change adds [llength $added], moves $moved and resizes $resized_in_place more cells in place,\
+    over the limit of $::env(ECO_CELL_LIMIT)"
 }
 
 # ROUTING
 # Every net on an added or taken cell loses its wires, with the nets that
 # the edits and the sweep touched, except the clock nets; the rest keep
 # their detailed route.
-foreach inst [concat $added $spares_used] {
+foreach inst [concat $added $spares_used [dict values $base_upsized]] {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
@@ -595,12 +787,18 @@ foreach {name value} [list \
     spares_used_names [lmap inst $spares_used {$inst getName}] \
     new_flop_count [llength $new_flops] \
     moved $moved \
+    resized_in_place $resized_in_place \
+    base_upsized_names [dict keys $base_upsized] \
+    base_path_cells [dict size $base_masters] \
+    base_vt_swapped $base_vt_swapped \
     over_limit $over_limit \
     hold_buffers $hold_buffers \
     swapped $swapped \
     resized $resized \
     resized_spare_count [dict size $resized_spares] \
     repair_buffers $repair_buffers \
+    design_buffers $design_buffers \
+    slew_repair [list $slew_before $cap_before $slew_after $cap_after] \
     changed_setup $changed_setup \
     changed_hold $changed_hold \
     loop_lines $loop_lines \
