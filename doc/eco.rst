@@ -408,23 +408,56 @@ other cell held by dont_touch and without cloning, pin swaps or buffer
 removal. Resizing only the new cells gave -69.5 ps, resizing new cells and
 taken spares -17.2 ps, and buffering the nets they drive as well +0.4 ps
 with 23 buffers (runs/pass12.rst). The stage therefore lets the repair
-resize and buffer, aiming 20 ps above zero for the routed wires: on
-final_pass12_d20 it inserts 37 buffers and resizes 6 spares, for +11.8 ps
-at placement parasitics and 1,015 cells added. The buffers count as added
-cells, and a resized spare that the legalization moves counts as moved.
+resize and buffer, aiming ``ECO_SETUP_MARGIN`` (20) ps above zero. The
+buffers count as added cells.
+
+Those figures were read at placement parasitics with the kit's wire RC,
+and on eco_rel3b they proved 110 ps too good: its repair left the changed
+endpoints at +21.5 ps there, and the routed wires at -88.3 ps, with 214
+pins over the slew limit on nets that patch cells drive. Timed both ways on
+eco_rel3b's routed database, the changed endpoints read 67.4 ps better at
+placement parasitics on average, almost all of it in the base's gates ahead
+of the patch, whose routed nets carry 10 to 32% more capacitance than the
+estimate. Since 6d87ded the stage therefore (``runs/eco_rel3.rst``, Second
+ECO stage):
+
+- estimates signal wires with the kit's capacitance times
+  ``ECO_WIRE_CAP_SCALE`` (1.25), which of 15 pairs of scales brought the
+  mean error to -11.0 ps on the changed endpoints and +1.2 ps on the
+  block's endpoints within 150 ps (``scripts/wire_rc_calibration.tcl``);
+- repairs slew and capacitance on the nets that patch cells drive, with
+  every other net and every clock net held, before the setup repair;
+- after the setup repair, frees the base's combinational cells on the
+  paths into changed endpoints under the margin for two rounds of
+  ``repair_timing`` without buffering, with every other cell held. A base
+  cell that changes footprint loses its nets' wires and counts as changed.
+
+In a development copy with those steps and the spares placed with the
+patch (trial_g), the changed endpoints reached +20.9 ps at the calibrated
+estimates, against -93.6 ps with the spares left in place and no base
+sizing; 1,085 cells were added, 160 moved and 3 resized in place.
 
 Placing the patch
 -----------------
 
 eco/eco_patch.py gives each new cell a first position beside the cells it
 connects to. The stage then places the new gates before the repair (FIRST
-PLACEMENT in eco/eco_stage.tcl). Every cell of the base, taken spares
-included, is locked. The new cells are placed globally at a target density
-of ``ECO_PLACEMENT_DENSITY`` (0.68), starting from those positions, and
+PLACEMENT in eco/eco_stage.tcl). Every cell of the base is locked except
+the taken spares, which are placed with the new cells (since 6d87ded). The
+new cells and taken spares are placed globally at a target density of
+``ECO_PLACEMENT_DENSITY`` (0.68), starting from those positions, and
 legalized with ``ECO_PLACEMENT_PADDING`` (2) free sites on either side.
 The repair then times the cells where they stand. A second legalization
-after it places the repair's buffers and resized spares with the same
-padding.
+after it places the repairs' buffers and resized cells, with the same
+padding for the patch and none for resized base cells.
+
+Left where they stood, spares of one channel's cluster served another
+channel's logic: in the development copy trial_f the patch's single-load
+nets between them carried 12 to 16 fF, 166 patch cells took SLVT twins and
+564 pins were over the slew limit before the repairs. Placed with the
+patch (trial_g), 15 took twins and 26 pins were over the limit. A taken
+spare that moves counts as moved, so the count of changed cells rises by
+up to the 156 taken spares.
 
 The reason is the density of the patch as the legalizer alone left it:
 

@@ -341,3 +341,75 @@ the stage, and a setup repair that either reaches the base's nets without
 RSZ-3006 or runs on parasitics nearer the routed ones; then one run of the
 stage and its sign-off. The placement, the region route and the clock
 handling of eco_rel3b stay as they are.
+
+Second ECO stage: wire estimates, slew repair, spares and base paths
+----------------------------------------------------------------------
+
+Why eco_rel3b's repair missed (hand analysis, after its sign-off run). The
+routed stage database of eco_rel3b was timed at the slow corner twice, at
+placement parasitics with the kit's wire RC and on its routed extraction.
+The 68 changed endpoints found at both read 21.5 to 160.7 ps at placement
+parasitics, where the extraction gave -88.3 to +116.9 ps. On the worst
+path (channel 2's ``u_window.bank[7]_reg`` to
+``u_refresh_timer.refresh_issue_reg``) the arrival was 136.3 ps later on
+the extraction, 136.2 ps of it in the base's gates ahead of the patch: the
+register's output net had 8.9 fF at placement parasitics and 19.0 fF
+routed, and the other base nets on the path 10 to 32% more.
+
+Calibration (``scripts/wire_rc_calibration.tcl`` on eco_rel3b's routed
+stage database; table in ``runs/wire_rc_calibration_eco_rel3b.txt``). For
+15 pairs of scales of the kit's signal wire capacitance and resistance,
+each endpoint's slack at placement parasitics less its slack on the
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scales (capacitance, resistance)
+     - changed endpoints: mean, rms
+     - endpoints within 150 ps: mean, rms
+   * - 1.0, 1.0 (the kit's)
+     - +67.4, 69.9 ps (68)
+     - +61.3, 65.1 ps (672)
+   * - 1.0, 2.0
+     - +10.4, 39.7 ps (71)
+     - +23.9, 40.3 ps (906)
+   * - 1.25, 1.0
+     - -11.0, 24.2 ps (71)
+     - +1.2, 20.8 ps (1,159)
+   * - 1.25, 1.5
+     - -40.7, 49.3 ps (71)
+     - -16.9, 32.0 ps (1,203)
+
+The stage now estimates with capacitance times 1.25
+(``ECO_WIRE_CAP_SCALE``, ``ECO_WIRE_RES_SCALE`` 1.0).
+
+Development copies of the stage at 6d87ded's changes, run by hand in the
+rel3 clone on route_rel3_d20 and stopped after the second legalization
+(8 threads, outside the build):
+
+- trial_f: calibrated estimates, the slew repair of patch-driven nets
+  (every other net and every clock net held), and the setup repair with
+  the base's cells and nets held. 166 patch cells took SLVT twins; 564 pins
+  over the slew limit went to the slew repair, which left none with 167
+  buffers; the setup repair then found 178 endpoints under its margin,
+  resized 130 cells (41 up, 89 to another Vt) and added 15 buffers. The
+  changed endpoints stayed at -93.6 ps, and the scheduler loop read +58.6,
+  -61.7, +19.2 and +44.2 ps in channels 0 to 3. The worst path ran through
+  the base's gates to 1,245 ps of the 1,322 ps it may take, then through
+  four patch gates; other paths crossed single-load patch nets of 12 to 16
+  fF between taken spares of another channel's cluster.
+- phase_b, on trial_f's placed database: one ``repair_timing`` round with
+  the base's combinational cells on the paths into the changed endpoints
+  free (124 cells), no buffering: -93.6 to -65.6 ps, 16 cells upsized and
+  23 swapped to SLVT.
+- trial_g, the stage as committed at 6d87ded: the taken spares are placed
+  with the new gates in the first placement, and two rounds of base-path
+  sizing follow the setup repair. 15 patch cells took SLVT twins; 26 pins
+  over the slew limit and 1 over capacitance went to the slew repair (107
+  buffers); the setup repair resized 12 cells to another Vt; the base-path
+  rounds freed 52 and then 15 base cells, resized 7 and swapped 4, and took
+  the changed endpoints to +15.1 and then +20.9 ps. Hold +25.8 ps at FF;
+  loop +99.0, +112.8, +58.0 and +56.6 ps; no pin over a slew or
+  capacitance limit; 1,085 cells added, 160 moved (the taken spares among
+  them) and 3 resized in place.
