@@ -827,11 +827,17 @@ wiring check passed on the ECO's final database (2,600 clock nets wired as
 in the base, one leaf keeping its wiring with the 3 new registers), and
 ``make check-clock`` gave 340.4 ps of insertion and 77.2 ps of skew at SS.
 
-The routed timing of eco_rel3b misses: -47.9 ps of setup at SS after the
-stage's Vt swaps, and 214 pins over their slew limit on 13 nets driven by
-patch cells (the 3 new registers, whose outputs reach all four channels,
-and 10 taken x1 spares that drive 19 or 20 cells each). The stage's repair
-works on setup slack at placement parasitics, and nothing in it repairs
-slew or long nets before the route. Not yet checked is the protocol model
+The routed timing of eco_rel3b missed by 47.9 ps, with 214 pins over
+their slew limit on nets driven by patch cells. eco_rel4 (6d87ded, the
+stage described in Timing repair of the patch) has no slew or load miss,
+its changed endpoints read -22.3 ps at worst on the routed wires, and its
+clock check gives 340.6 ps of insertion and 76.2 ps of skew at SS. Its
+setup misses by 38.3 ps on base paths from the windows' bank registers to
+``u_window.hit_reg`` in channel 2: the patch hangs its load on those
+registers' outputs, which the stage's repairs may not change, and the
+worst of them arrives 71.0 ps later than in the base. Both routed ECO
+databases carry one corner-spacing marker between a signal net and a
+fixed clock net that the router's count did not show
+(``runs/eco_rel3.rst``). Not yet checked is the protocol model
 of the scheduler pipeline, which has no postponement. The scan stitching of the new flops was checked on the
 development database (``make check-scan``, 16 of 16 chains shifted).

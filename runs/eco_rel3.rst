@@ -413,3 +413,69 @@ rel3 clone on route_rel3_d20 and stopped after the second legalization
   loop +99.0, +112.8, +58.0 and +56.6 ps; no pin over a slew or
   capacitance limit; 1,085 cells added, 160 moved (the taken spares among
   them) and 3 resized in place.
+
+eco_rel4: the second ECO stage, routed and signed off
+-----------------------------------------------------
+
+``make signoff-eco NUM_THREADS=8 ROUTE_THREADS=14 SIGNOFF_JOBS=11`` in the
+rel3 clone at 6d87ded, on route_rel3_d20's final database. From
+``build/kigoma_eco/reports/eco.txt`` and the stage log:
+
+- stage, as in trial_g: 15 patch cells to SLVT; slew repair 26 pins over
+  the slew limit and 1 over capacitance to none, 107 buffers; setup repair
+  12 cells to another Vt, no buffer; base-path rounds 67 base cells free, 7
+  resized, 4 to another Vt; changed endpoints +20.9 ps setup and +25.8 ps
+  hold after placement at the calibrated estimates; loop +99.0, +112.9,
+  +58.0 and +56.6 ps; 1,085 cells added, 160 moved, 3 resized in place
+  (1,248, over 400); global route at 548 s;
+- region route: 4,854 um2 within 5 um of 1,248 patch cells, 19,004 nets
+  lose their wires; 34,517 violations after iteration 0 (1,721 s) and 5,256
+  after iteration 1 (2,094 s), then 30, 3, 2 and 0 after iteration 13;
+  6,923 s in all, one attempt; stage 7,674 s;
+- clock wiring check PASS (2,600 nets as in the base, 1 leaf with the 3
+  new registers); ``check-clock`` PASS: insertion 340.6 ps and skew 76.2
+  ps at SS, 264.1 and 63.5 ps at TT, 222.1 and 56.6 ps at FF, 14,278 sinks;
+- routed wires: setup -42.3 ps before and -38.3 ps after 27 data and 1
+  driver swaps to SLVT; hold +2.8 ps; no pin over a slew or capacitance
+  limit. Changed endpoints: -22.3 ps (channel 2's refresh_issue_reg), then
+  +7.4, +11.7 and +22.0 ps for the other channels' refresh_issue_reg and
+  +18.9 ps or more for bank_ready; loop +73.5, +105.3, +18.9 and +43.5 ps;
+- own checks: scan 16 of 16 chains, 0 failures; 0 of 668 output bits
+  unknown after reset; SLVT 9.7% of 86,313 cells; the six view reports
+  clock 14,278 of 14,278 pins with no unconstrained endpoint.
+
+Sign-off (``runs/signoff_eco_rel4.txt``): SIGNOFF FAIL, 24 checks passed.
+electrical failed only on its pending row, since nothing under it fails
+any more (the row is removed); slack, routing, goals and record are open
+under their rows:
+
+- setup -38.3 ps at SS (21 of 29,676 endpoints, 630.3 ps in all), worst
+  channel 2's ``u_window.bank[253]_reg`` to ``u_window.hit[7]_reg``; TT
+  +252.9 ps, FF +398.0 ps; hold +4.8 ps at FF, +11.7 ps at TT, +21.9 ps at
+  SS;
+- routing: one M4 corner-spacing marker between ``_023815_`` and the clock
+  net ``clknet_3_1__leaf__070352_`` at 101.120, 37.236 um;
+- eco_cells 1,245; drc, lvs, ir (estimate), power 77.9 mW (estimate),
+  frozen, equiv, gatesim, bench, mutants and coverage pass.
+
+Where the setup miss comes from (hand analysis after the sign-off run).
+The worst path is the base's own: timed on the base's final database with
+its sign-off extraction it has +32.0 ps, on eco_rel4's routed extraction
+-38.3 ps, and its data arrive 71.0 ps later. 56.2 ps of that lie in the
+start: ``u_window.bank[253]_reg``'s output drives 6 pins and 19.3 fF where
+the base's drives 5 and 10.6 fF (delay 97.8 to 129.0 ps, slew 121 to 216
+ps), and the gate after it takes 79.7 ps in place of 54.7. The patch reads
+the windows' bank fields, and its load on these registers' outputs, whose
+nets the repairs may not change, slows the base's tightest paths; the
+changed endpoints themselves missed only in channel 2's refresh_issue_reg.
+
+Why the router passes the corner-spacing markers (hand test on
+eco_rel3b's final database, kept before eco_rel4 overwrote it). The
+router's checker, ``drt::check_drc`` on a 5 x 4 um box around eco_rel3b's
+M3 marker, reports the same Corner Spacing violation between ``_066126_``
+and ``clknet_3_0__leaf__070353_`` whether the clock wire is written FIXED
+(as the ECO route holds it) or not. The signal net's M3 end carries a
+3 nm patch below its via that comes within 18 nm in x and 5 nm in y of the
+clock net's via enclosure, against 20 nm. The ECO route's own count was 0
+at its last step, so the marker is either made after that count or missed
+by the step counts against fixed shapes; which of the two was not found.

@@ -67,6 +67,16 @@ standard-cell area without macros.
      - 0
      - see runs/eco_rel3.rst
      -
+   * - eco_rel4
+     - 6d87ded; base route_rel3_d20
+     - 20
+     - make signoff-eco NUM_THREADS=8 ROUTE_THREADS=14 SIGNOFF_JOBS=11 in the rel3 clone: wire estimates with capacitance x1.25; taken spares placed with the new gates; slew repair of patch-driven nets (26 slew and 1 capacitance miss to none, 107 buffers); setup repair 12 cells to another Vt; base-path sizing 67 cells free, 7 resized, 4 to another Vt; changed endpoints +20.9 ps setup and +25.8 ps hold after placement (calibrated estimates); 1,085 added, 160 moved, 3 resized in place (over 400); region of 4,854 um2, 19,004 nets routed again; detailed route to 0 violations in 6,923 s (34,517 and 5,256 after iterations 0 and 1); clock wiring check PASS; check-clock PASS, insertion 340.6 ps and skew 76.2 ps at SS; routed setup -42.3 ps before and -38.3 ps after 28 Vt swaps, no slew or capacitance miss; changed endpoints -22.3 ps worst; scan 16 of 16, 0 of 668 outputs unknown after reset, SLVT 9.7% of 86,313; sign-off SIGNOFF FAIL with 24 checks passed, electrical failed on its now-empty pending row, open slack (base paths from the windows' bank registers to hit_reg, whose outputs carry the patch's load), routing (one M4 corner-spacing marker against a clock net), goals (eco_cells 1,245) and record (runs/eco_rel3.rst, runs/signoff_eco_rel4.txt)
+     - -38.3 (sign-off)
+     - -630.3
+     - +4.8 (sign-off)
+     - 0
+     - 0 (router); 1 corner-spacing marker (sign-off)
+     - 12,726
    * - eco_rel3b
      - 35455bc; base route_rel3_d20
      - 20
@@ -932,3 +942,8 @@ Records:
 - ``route_rel3.png``: the routed and filled block of route_rel3_d20 (the
   base rebuilt at 9d55abc), drawn by the fill stage and scaled down as
   ``route.png``.
+- ``signoff_eco_rel4.txt``: the whole sign-off run of eco_rel4 (the ECO
+  stage at 6d87ded on route_rel3_d20).
+- ``wire_rc_calibration_eco_rel3b.txt``: the ECO stage's wire-estimate
+  scales against eco_rel3b's routed extraction, written by
+  ``scripts/wire_rc_calibration.tcl``.

@@ -47,33 +47,45 @@ full scan.
   gives +1001.1 ps setup and +20.6 ps hold. On a placed database the shift
   session without the change clocked 4,779 of them.
 - **kigoma_eco (refresh postponement).** Its function checks pass on a
-  patched copy (`runs/eco_function.rst`). Its first routed database,
-  eco_rel3b (the rel3 clone at 35455bc, on route_rel3_d20), gives SIGNOFF
-  FAIL: 24 checks pass, and slack, electrical, routing, goals and record
-  fail (`runs/signoff_eco_rel3b.txt`, `runs/eco_rel3.rst`). Each failure
-  stands in `signoff/pending`.
+  patched copy (`runs/eco_function.rst`). Its latest routed database,
+  eco_rel4 (the rel3 clone at 6d87ded, on route_rel3_d20), gives SIGNOFF
+  FAIL: 24 checks pass; slack, routing, goals and record are open under
+  their rows in `signoff/pending`, and electrical failed only because its
+  pending row had nothing left to cover (the row is now removed)
+  (`runs/signoff_eco_rel4.txt`, `runs/eco_rel3.rst`).
   - Held: the clock tree. The route keeps every clock net's wires fixed,
     the 3 new registers join `clknet_leaf_75_clk_regs` through a net that
     is merged back after the route, and the wiring check passes (2,600
-    clock nets wired as in the base). `make check-clock` gives 340.4 ps of
-    insertion and 77.2 ps of skew at SS; the base has 340.2 and 77.4 ps.
-    The sign-off command's frozen, drc, lvs and ir checks pass.
-  - Missed: setup by 47.9 ps at SS (24 endpoints), 214 pins over the slew
-    limit on 13 nets that patch cells drive, one M3 corner-spacing marker
-    between a signal net and a clock net, and 1,005 cells added and 2 moved
-    against 400. The stage repairs setup at placement parasitics only and
-    repairs no slew, and the patch's long nets read +21.5 ps there and
-    -88.3 ps once routed. A development run with slew repair on the
-    patch-driven nets cleared the 366 slew misses it found at placement
-    parasitics with 108 added cells (`runs/eco_rel3.rst`).
+    clock nets wired as in the base). `make check-clock` gives 340.6 ps of
+    insertion and 76.2 ps of skew at SS; the base has 340.2 and 77.4 ps.
+    The sign-off command's frozen, electrical items, drc, lvs and ir pass;
+    no pin is over its slew or load limit.
+  - Missed: setup by 38.3 ps at SS (21 endpoints), on the base's own paths
+    from the windows' bank registers to `u_window.hit_reg` in channel 2.
+    The patch reads those registers and hangs its load on their outputs,
+    which no repair of the stage may change: channel 2's
+    `u_window.bank[253]_reg` drives 19.3 fF where the base's drives 10.6,
+    and the path to `hit[7]_reg` arrives 71.0 ps later than in the base.
+    Also missed: one M4 corner-spacing marker between a signal net and a
+    clock net, which the router's count did not show, and 1,085 cells
+    added, 160 moved and 3 resized against 400.
+  - The stage (6d87ded) times its edits with the kit's wire capacitance
+    times 1.25, calibrated on eco_rel3b's routed extraction
+    (`scripts/wire_rc_calibration.tcl`); repairs slew on the nets that
+    patch cells drive; places the taken spares with the new gates; and
+    resizes the base's gates on the paths into the changed endpoints. The
+    changed endpoints now read -22.3 ps at worst on the routed wires,
+    against -88.3 ps for eco_rel3b, whose repair at the kit's estimates
+    had read +21.5 ps. Next: give the patch's loads on tight base nets a
+    buffer of their own; a development copy that did so for every base net
+    with less than 60 ps at its base loads buffered 1,017 of 1,523 nets,
+    too many, so the test has to be narrower (`runs/eco_rel3.rst`).
   - The stage places the new gates before its repair, globally among the
     held base cells and with two free sites a side (`doc/eco.rst`, Placing
-    the patch). The region route (`ECO_ROUTE_SCOPE=region`, now the
-    default) then reached 0 violations in 1 h 44 min at 14 threads. With
-    the legalizer alone the patch had packed up to 3,439 cell pins into a
-    10 um square, and no route scope converged.
+    the patch). The region route (`ECO_ROUTE_SCOPE=region`, the default)
+    reached 0 violations in 1 h 55 min at 14 threads on eco_rel4.
 - **Release.** `make signoff` runs both levels. The base's detailed route
-  takes about four hours and the ECO stage about two (eco_rel3b: 7,015 s
+  takes about four hours and the ECO stage about two (eco_rel4: 7,674 s
   to its outputs). The base's route (38 GB) and the ECO's (about 35 GB)
   cannot run side by side on a 47 GB build machine, nor can the ECO's route
   run beside the base's sign-off run (eco_rel3).
@@ -103,29 +115,30 @@ rest on their typical-only models and are estimates.
 | scan | 16 chains, full scan | 16 chains shifted their patterns, 0 failures | `make check-scan`, final_pass12_d20, 25c4bc5/21216ab |
 | reset | no control output unknown after reset | 0 of 668 output bits unknown on the final netlist | `make check-reset-x`, final_pass12_d20, 25c4bc5/21216ab |
 | function | bench, coverage, mutants | pass; mutants pass on the default draw | signoff `mutants`, final_pass12_d20, 25c4bc5/21216ab |
-| ECO | at most 400 cells | 1,005 cells added and 2 moved by the ECO stage on route_rel3_d20 (975 new gates, 3 flops, 27 repair buffers; 156 gates on spares), because the base has no ungated entry match to reuse (open) | eco_rel3b, `runs/eco_rel3.rst`, 35455bc |
+| ECO | at most 400 cells | 1,085 cells added, 160 moved and 3 resized in place by the ECO stage on route_rel3_d20 (975 new gates, 3 flops, 107 slew-repair buffers; 156 gates on taken spares, which move with the patch), because the base has no ungated entry match to reuse (open) | eco_rel4, `runs/eco_rel3.rst`, 6d87ded |
 
-The refresh-postponement revision (kigoma_eco) has one routed database,
-eco_rel3b (rel3 clone at 35455bc, on route_rel3_d20). It is not signed off;
-its figures below come from that run's sign-off run and own checks. Figures
-through the register-file macros are estimates.
+The refresh-postponement revision (kigoma_eco) is not signed off. Its
+latest routed database is eco_rel4 (rel3 clone at 6d87ded, on
+route_rel3_d20); the figures below come from that run's sign-off run and
+own checks unless the row names another run. Figures through the
+register-file macros are estimates.
 
 | target | specification | measured on kigoma_eco | run, commit |
 |---|---|---|---|
 | function at thresholds 0, 1 and 7 | bench, long-run refresh count, issue rate and idle latency in both settings | 33 of 33 runs pass (11 cases at each threshold); issue rate 4.000 and idle latency 7 on the bench's draw; threshold 0 equal to the base at the pins cycle for cycle | `make eco-bench eco-compare`, `runs/eco_function.rst`, a4be146; again at 573887e |
 | issue rate over 64 draws at thresholds 0, 1 and 7 | at least 4.0 per cycle | least 3.9941, 3.9977 and 3.9985; 3, 1 and 4 draws below 4.0 (open) | `make bench-draws`, 573887e |
 | mutants on the patched copy | every mutant caught | 30 of 30 | `make eco-function`, `runs/eco_function.rst`, a4be146 |
-| ECO size | at most 400 cells added or moved | 1,005 added, 2 moved (open) | eco_rel3b, 35455bc |
-| setup at SS, 1111 ps | slack not negative | -47.9 ps in `func` (`g_channel[2]...u_window.bank[7]_reg` to `u_refresh_timer.refresh_issue_reg`; 24 endpoints, -810.9 ps in all) (open); `shift` +1001.1 ps | signoff `slack`, eco_rel3b, 35455bc |
-| hold | slack not negative at every corner | +5.1 ps at FF, +12.0 ps at TT, +22.6 ps at SS | signoff `slack`, eco_rel3b, 35455bc |
-| slew and load | the kit's limits | 214 pins over the slew limit at SS on 13 patch-driven nets, worst 0.564 ns against 0.32 ns (open); no load over its limit | signoff `electrical`, eco_rel3b, 35455bc |
-| scheduler loop | one cycle | +8.5, +48.9, -3.0 and +58.3 ps at SS in channels 0 to 3 on the routed wires after the stage's swaps | `build/kigoma_eco/reports/eco.txt`, eco_rel3b, 35455bc |
-| clock insertion and skew | at most 350 ps; within 80 ps | 340.4 ps and 77.2 ps at SS, 263.8 and 64.1 ps at TT, 221.8 and 57.0 ps at FF, over 14,278 sinks | `make check-clock`, eco_rel3b, 35455bc |
-| frozen clock tree | the base's tree, wires included | 2,600 clock nets wired as in the base, one leaf keeping its wiring with the 3 new registers; signoff `frozen` passes | `scripts/clock_wire_check.py`, signoff `frozen`, eco_rel3b, 35455bc |
-| routing layers, DRC and LVS | clean | router 0 violations; sign-off `routing` finds one M3 corner-spacing marker against a clock net (open); drc 0 on the default draw; lvs 0 shorts, 0 opens | signoff `routing`, `drc`, `lvs`, eco_rel3b, 35455bc |
-| static IR drop, power | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; 77.9 mW on the bench's workload; estimates | signoff `ir`, `power`, eco_rel3b, 35455bc |
-| SLVT share | at most 32% of cells | 9.8% of 86,233 cells | `make check-vt`, eco_rel3b, 35455bc |
-| scan, reset | as the base | 16 of 16 chains shifted, 0 failures; 0 of 668 output bits unknown after reset | `make check-scan`, `make check-reset-x`, eco_rel3b, 35455bc |
+| ECO size | at most 400 cells added or moved | 1,085 added, 160 moved, 3 resized in place; the sign-off command counts 1,245 (open) | eco_rel4, 6d87ded |
+| setup at SS, 1111 ps | slack not negative | -38.3 ps in `func` (`g_channel[2]...u_window.bank[253]_reg` to `u_window.hit[7]_reg`, a base path slowed by the patch's load on the register; 21 endpoints, -630.3 ps in all) (open); changed endpoints -22.3 ps at worst; `shift` +1001.1 ps | signoff `slack`, eco_rel4, 6d87ded |
+| hold | slack not negative at every corner | +4.8 ps at FF, +11.7 ps at TT, +21.9 ps at SS | signoff `slack`, eco_rel4, 6d87ded |
+| slew and load | the kit's limits | every pin within them | signoff `electrical`, eco_rel4, 6d87ded |
+| scheduler loop | one cycle | +73.5, +105.3, +18.9 and +43.5 ps at SS in channels 0 to 3 on the routed wires after the stage's swaps | `build/kigoma_eco/reports/eco.txt`, eco_rel4, 6d87ded |
+| clock insertion and skew | at most 350 ps; within 80 ps | 340.6 ps and 76.2 ps at SS, 264.1 and 63.5 ps at TT, 222.1 and 56.6 ps at FF, over 14,278 sinks | `make check-clock`, eco_rel4, 6d87ded |
+| frozen clock tree | the base's tree, wires included | 2,600 clock nets wired as in the base, one leaf keeping its wiring with the 3 new registers; signoff `frozen` passes | `scripts/clock_wire_check.py`, signoff `frozen`, eco_rel4, 6d87ded |
+| routing layers, DRC and LVS | clean | router 0 violations; sign-off `routing` finds one M4 corner-spacing marker against a clock net (open; eco_rel3b had one on M3); 0 shorts, 0 of 86,385 nets open; drc 0 on the default draw; lvs 0 shorts, 0 opens | signoff `routing`, `drc`, `lvs`, eco_rel4, 6d87ded |
+| static IR drop, power | at most 3% per rail | 1.81% on VDD, 2.55% on VSS; 77.9 mW on the bench's workload; estimates | signoff `ir`, `power`, eco_rel4, 6d87ded |
+| SLVT share | at most 32% of cells | 9.7% of 86,313 cells | `make check-vt`, eco_rel4, 6d87ded |
+| scan, reset | as the base | 16 of 16 chains shifted, 0 failures; 0 of 668 output bits unknown after reset | `make check-scan`, `make check-reset-x`, eco_rel4, 6d87ded |
 
 Open items stand in `signoff/pending`.
 
