@@ -479,3 +479,17 @@ and ``clknet_3_0__leaf__070353_`` whether the clock wire is written FIXED
 clock net's via enclosure, against 20 nm. The ECO route's own count was 0
 at its last step, so the marker is either made after that count or missed
 by the step counts against fixed shapes; which of the two was not found.
+
+Isolation trial (development, after eco_rel4's sign-off run). A copy of
+6d87ded's stage, run by hand in the rel3 clone (8 threads, outside the
+build, stopped after the second legalization), put a buffer at the driver
+of each base-driven net with patch loads whose base loads had less than
+60 ps of setup slack at the calibrated estimates after the first
+placement, and gave it the patch loads. Of 1,523 such nets, the base loads
+had under 0 ps on 106, under 10 ps on 246, under 20 ps on 315, under 40 ps
+on 606 and under 60 ps on 1,022, and 1,017 were buffered. Channel 2's
+``u_window.hit[7]_reg`` then read +6.7 ps at the calibrated estimates,
+the changed endpoints +19.2 ps and the loop +99.8, +111.4, +57.8 and
++57.4 ps, with no slew miss, but the change grew to 2,102 cells added. The
+test needs to be narrower, for instance by the load the patch adds to the
+net, before it goes into the stage; it was not routed.
