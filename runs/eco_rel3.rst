@@ -493,3 +493,10 @@ the changed endpoints +19.2 ps and the loop +99.8, +111.4, +57.8 and
 +57.4 ps, with no slew miss, but the change grew to 2,102 cells added. The
 test needs to be narrower, for instance by the load the patch adds to the
 net, before it goes into the stage; it was not routed.
+
+The same copy with the test at 20 ps buffered 310 of the 1,523 nets:
+channel 2's ``hit[7]_reg`` read +6.7 ps and the changed endpoints +19.2 ps
+at the calibrated estimates, with no slew miss, and 1,395 cells were
+added, 160 moved and 3 resized in place. The copy read the block's worst
+setup path only in its path-delay group (the reset input), so the other
+base paths were not read; it was not routed either.
